@@ -1,0 +1,233 @@
+Goatfish-RNM specification
+==========================
+
+Goatfish-RNM is the register rename stage of the wide out-of-order core. It renames one group of up to eight micro-ops in every cycle of ``core_clk`` (870 ps at SS, 0.63 V, 100 C), binds zeroing idioms to physical register p0, turns small immediates into inline tags, matches large constants against a 16-entry shared table, and folds one level of add-immediate inside a group. It is one flat hardened level, ``goatfish_rnm``, on ASAP7 cut to seven metal layers. The ports, registers and ordering rules are in the Goatfish-RNM interface document. This document gives the micro-architecture, the clocking and reset scheme, the floorplan and the budgets.
+
+The size parameter is ``SLOTS``, the number of rename slots in a group. It is 8 and can be set from 5 to 8. Figures below are for 8.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Contents
+   * - decode buffer
+     - ``rnm_decode_buffer``
+     - register D, two group entries, ``dec_ready`` flop
+   * - stage I
+     - ``rnm_stage_i``
+     - idiom detector, constant compare, in-group dependence matrix, producer select, register I
+   * - stage F
+     - ``rnm_stage_f``
+     - one-level fold, fit check, allocation prefix and bank select, checkpoint and group number, register F
+   * - map table
+     - ``rnm_map_table``, ``rnm_map_entry``
+     - 64 entries of 12 bits in flops, one clock gate per entry, eight write ports and the restore load
+   * - resolver
+     - ``rnm_resolver``
+     - 32 map reads with the in-group bypass, old mappings, the history record
+   * - dispatch buffer
+     - ``rnm_dispatch_buffer``
+     - register R, two group entries with pointer-selected outputs
+   * - free list
+     - ``rnm_free_list``, ``rnm_free_bank``, ``rnm_ecc_encode``, ``rnm_ecc_decode``
+     - eight banks of ``fakeregfile_32x46`` with head and gather buffers, the single-error-correcting code, initialization
+   * - checkpoints
+     - ``rnm_checkpoints``
+     - snapshot staging register, twelve ``fakeram7_128x64``, the allocation count and allocation mask of each checkpoint in flops
+   * - history
+     - ``rnm_history``
+     - record staging register, four ``fakeram_256x64``, group pointers, checkpoint flags
+   * - recovery
+     - ``rnm_recovery``
+     - flush register, checkpoint restore, history walk, pending flush
+   * - AHB-Lite target
+     - ``rnm_ahb_fabric``, ``rnm_ahb_core``, ``rnm_registers``
+     - fabric half, core half of the four-phase bridge, the registers and the constant table
+   * - wrappers
+     - ``rnm_sram_2p_32x46``, ``rnm_sram_1p_128x64``, ``rnm_sram_1p_256x64``, ``rnm_clock_gate``, ``rnm_sync``, ``rnm_reset_sync``
+     - every SRAM, clock gate and synchronizer
+
+Pipeline
+--------
+
+A group moves through four registers. Each stage holds its group until the next stage takes it, so a stall at F or at dispatch backs up into D and lowers ``dec_ready``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Loaded with
+     - Logic before it
+   * - D
+     - the decode group (two entries)
+     - none; the data are written into a free entry in every cycle and ``dec_valid`` drives only the valid bits
+   * - I
+     - idiom kind and value per slot, the constant match index, each source's and destination's producer slot, the known value of each add-immediate's source 0
+     - 64-bit compare of every immediate with 16 entries, 6-bit compares across slots, producer select
+   * - F
+     - new mapping of each slot, checkpoint, group number, the register count
+     - 64-bit fold add and fit check, allocation prefix, bank select from the free-list heads
+   * - R
+     - the renamed group (two entries)
+     - 32 map reads, in-group bypass, old mappings; the map table is written at the same edge
+
+Latency is three cycles from the edge that loads D to the edge that loads R, one less than the four allowed. At the edge that loads R the map table takes the group's new mappings from register F, the snapshot staging register takes the map table as it was before the group (for a group with a checkpoint), and the history staging register takes the group's record. Both staging registers write their SRAMs in the next cycle.
+
+Every map write comes from register F or from recovery, so the map's next state never depends on its own read in the same cycle. The loop is the map entry and its write multiplexer. The next group reads the map one cycle after this group wrote it and needs no bypass between groups. Folding uses only values that the detector knows in the group (zero, inline immediates and constant-table values). A source that comes from the map table, even as an inline tag, is never folded, so the fold needs no map read.
+
+Stage F stalls while the group needs a register from a bank whose head is not allocatable, while 256 groups are in flight, or while register F cannot move into R. To keep the stall off the fold adder, the bank check counts the slots that can need a register before the fold result is known (valid destinations that are not idioms by rules 1 to 3). This can stall a group one or more cycles longer than needed with a nearly empty pool, and never changes which registers are handed out.
+
+``dsp_ready`` steers only the read and write pointers of register R and the ``dec_ready`` flop. ``dsp_valid`` is register R's occupancy gated by the block's ready state, so it falls at the edge that registers a flush.
+
+Free list
+---------
+
+The pool is one ring of 1024 entries spread over eight banks in strict rotation. Ring entry n lies in bank n mod 8 at bank position (n div 8) mod 128. A bank holds 32 words of four register numbers and a 6-bit Hamming code, which corrects one bit in the 46-bit code word. Bit 10r to 10r+9 of a word holds the register at word position r, and bits 40 to 45 hold the check bits.
+
+The allocation count T gives every bank's head. The k-th register of a group comes from ring entry T+k, and T advances by the group's register count when it enters F. The free count F gives every bank's tail in the same way, and the k-th accepted free lane of a cycle goes to ring entry F+k. Because both counts move the banks in rotation, the banks never differ by more than one entry and no bank holds more than 126 free registers. Restoring T frees every register taken after the restore point without a walk.
+
+Each bank has:
+
+* a head buffer of two words in flops, refilled from its SRAM read port one word ahead of the head,
+* a gather buffer that collects freed registers into a word and writes it with its code,
+* a written-word pointer. The head buffer and its prefetch never pass it, so a register still in a gather buffer is not allocatable.
+
+A bank's head is allocatable when its head word is in the head buffer. At most 3 registers a bank, 24 in all, wait in gather buffers.
+
+1007 is not a multiple of 32, so initialization writes 31 full words in each bank (p17 to p1008, ring entries 0 to 991) and preloads each gather buffer with the rest of its bank (p1009 to p1023, two registers in banks 0 to 6 and one in bank 7). Then the first two words of each bank are read into its head buffer. ``dec_ready`` stays low and STATUS.ready stays 0 until that is done, about 35 cycles after the core reset ends.
+
+The code is checked on every word read into a head buffer. A single-bit error is corrected and counted in ECC_COUNT. ECC_INJECT inverts one bit of the next word that a gather buffer writes, so the correction path can be tested from the bus.
+
+Checkpoints
+-----------
+
+The twelve ``fakeram7_128x64`` hold 128 snapshots of the 768-bit map, one word each. Macro i holds bits 64i to 64i+63 of the map, in which entry e lies in bits 12e to 12e+11. A snapshot is the map at the start of its group. For each checkpoint the allocation count T at the start of the group and the group's allocation mask (the slots that took a register) are kept in flops, 128 x 18 bits.
+
+Checkpoints are taken at F in order and released in order when their group retires. A count C of taken checkpoints is kept at F and a second one at R, so that a flush can drop the checkpoints of groups that never reached R.
+
+History
+-------
+
+The four ``fakeram_256x64`` hold one 256-bit record per group, addressed by the group number. Record bits 31s to 31s+30 describe slot s, and bits 248 to 255 describe the group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of slot s
+     - Field
+   * - 31s+30
+     - destination valid (a new mapping)
+   * - 31s+29 to 31s+24
+     - architectural destination
+   * - 31s+23 to 31s+12
+     - old mapping
+   * - 31s+11 to 31s
+     - new mapping
+   * - 255
+     - the group has a checkpoint
+   * - 254 to 248
+     - checkpoint number
+
+A slot took a register from the pool when its destination is valid and its new mapping is a pool register. The history pointers are the oldest group in flight H, the next group number N (at F), and the youngest group that reached R, Y. T_R is the allocation count as of Y. A 256-bit flag array in flops marks the groups that hold a checkpoint, so that a retire releases it without reading the SRAM.
+
+Recovery
+--------
+
+The flush inputs are registered at edge f. From that edge the block is not ready: ``dsp_valid`` and ``dec_ready`` are low, and nothing moves in the pipeline. At edge f+1 every group in D, I, F and R is dropped. The group that loaded R at edge f has written the map and may still be in the staging registers. Its snapshot write is cancelled, and its record is used from the staging register by a walk. The group that loaded F at edge f advanced T, C and N, and those are rolled back to their values at R (T_R, the count C at R, Y+1).
+
+Checkpoint restore (``flush_ckpt_valid`` = 1), for a flush at point (g, k) with checkpoint c:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle after edge f
+     - Action
+   * - 1
+     - read snapshot c and record g; compute T = T(c) + registers taken by slots 0 to k-1 (from the mask in flops); start the free-list head re-read from that T
+   * - 2
+     - write the map once: for each entry the new mapping of the latest slot below k of record g that writes it, else the snapshot
+   * - 3
+     - head buffers complete; write record g back with destination valid cleared from slot k on (when k < ``SLOTS``); the restore ends and ``dec_ready`` is high from the edge that ends this cycle
+   
+After the restore Y = g, T_R = T, N = g+1, the checkpoint count is c+1 and both staging registers are empty.
+
+Walk (``flush_ckpt_valid`` = 0): the history is walked from Y back to g, one record a cycle. The first record is taken from the staging register if it still holds Y's record, else from the SRAM. Every slot of the records after g, and the slots from k on of record g, are undone: the map entry of the slot's destination takes its old mapping, T_R drops by one for each undone slot that took a register, and a group that is undone whole gives back its checkpoint. When several undone slots of one record write the same register, the earliest slot's old mapping wins, so the walk drives the eight map write ports in reverse slot order. Records are walked from young to old, so across records the oldest undone mapping is the one that stays. When the walk reaches g, T = T_R, the head buffers are re-read, record g is written back as for a checkpoint restore, Y = g and N = g+1.
+
+Every restore, of either kind, moves Y and T_R to the restored point and empties the staging registers. A second flush before any new group reaches R therefore walks only what lies between its point and the first one's.
+
+A flush during a restore or walk is compared with the point being restored (and with the waiting point, if any), counting age from H and, within one group, by keep. A younger or equal point is ignored. An older point with a checkpoint abandons the running restore and starts at once, which is safe because it overwrites the whole map and T from its snapshot. An older point without a checkpoint waits and starts when the running restore ends.
+
+Map table
+---------
+
+Each of the 64 entries is a 12-bit register behind its own clock gate, enabled when a write port or the restore load names it. The eight write ports carry (destination, tag) pairs. In rename the latest slot that names an entry wins. In a walk the ports are fed in reverse slot order, so the same priority gives the earliest slot. The restore load writes every entry from the snapshot unless a port writes it in the same cycle. The table drives its 768 bits to the resolver's 32 read ports and to the snapshot staging register.
+
+AHB-Lite target and registers
+-----------------------------
+
+The fabric half decodes the address phase, holds the address, write flag and write data, and raises a request. The core half synchronizes the request through two flops, performs the access on the registers in one cycle, holds the response and raises an acknowledge. The fabric half synchronizes the acknowledge, completes the bus transfer, and drops the request. The core half drops the acknowledge when it sees the request low. The core's ready state crosses to the fabric half through a third synchronizer, and while it is low the fabric half answers ERROR at once without a request.
+
+The held address, data and write flag are not reset. A fabric reset clears only the request and the response state. The core half therefore sees either a steady request with steady data or no request at all, and a write is performed as issued or not at all.
+
+Fabric reset length
+   When ``fabric_rst_n`` falls the request clears at the next ``fabric_clk`` edge, within 2.5 ns. The request then crosses in at most 0.87 ns and takes up to three ``core_clk`` edges (2.61 ns) through the synchronizer, so the core half sees it low within 6.0 ns. If the core half had already taken the request, it has performed the access in that time and drops its acknowledge one cycle later, at 6.9 ns at the latest. The fabric half leaves reset two ``fabric_clk`` edges after ``fabric_rst_n`` rises, and its acknowledge synchronizer restarts from 0. A minimum assertion of 4 ``fabric_clk`` cycles (10 ns) therefore lets the acknowledge fall before the fabric half can start a new request.
+
+Core reset length
+   All core logic except the reset synchronizer resets synchronously, and the synchronizer holds its output asserted for two edges after ``core_rst_n`` rises. A minimum assertion of 4 ``core_clk`` cycles gives every flop at least four reset edges. The core's ready state stays low through the 35 initialization cycles, far longer than the 7.5 ns that the fabric half needs to see it, so a transfer that was waiting for the core is always ended with ERROR.
+
+Clocking, test and power
+------------------------
+
+``core_clk`` clocks everything but the fabric half of the bridge. Clock gates (``ICGx1`` cells behind ``rnm_clock_gate``, test enable on ``scan_en``) sit on each map entry, on the snapshot staging register and on the history staging register. ASAP7's scan flops have no asynchronous reset, so only the two reset synchronizers use asynchronous flops and every other flop resets synchronously. Full scan is 16 chains. No chain mixes ``core_clk`` and ``fabric_clk``, so chain 15 serves the fabric domain and chains 0 to 14 the core. No chain ends on a synchronizer's first stage.
+
+Every crossing between the clocks goes through ``rnm_sync`` (two flops) or is held data qualified by a synchronized request or acknowledge. Its delay is bounded to 870 ps.
+
+Cells are LVT, with SLVT only where a path needs it, and at most 35% of cells.
+
+The power grid is M1 rails with straps on M6 and M7, at most 12% of M6 tracks and 20% of M7 tracks. The chip grid meets the block on its M7 straps, which are the block's supply pins, and the block's static drop of 3% per rail is counted from those pins down to the cells. The drop in the chip grid above belongs to the chip, and the integration notes give each strap's current. No shape lies on M8, M9, V7 or V8.
+
+Floorplan
+---------
+
+The outline is a square bounding box with its north-east quarter removed. The notch holds decode's micro-op queue, so no cell, row, strap or wire of this block lies there. About 9,400 um\ :sup:`2` of cells and 7,960 um\ :sup:`2` of macros at 56% utilization give an L of about 31,000 um\ :sup:`2`, a box of about 204 um and quadrants of about 102 um. The flow sizes the box from the synthesized area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - north-west arm
+     - checkpoint SRAMs in columns against the north and west edges, pins toward the map; decode slots 0 to 3 along the notch edge with their D register and stage I logic
+   * - south-east arm
+     - history SRAMs against the east edge, pins facing west; decode slots 4 to 7 along the notch edge with their D register and stage I logic
+   * - south-west quadrant
+     - map table and resolver at the inner corner, free-list banks between the commit pins and stage F, AHB bridge and synchronizers at the west edge, register R along the south edge
+
+Decode slots 0 to 3 enter on the notch's west-facing edge and slots 4 to 7 on its north-facing edge, with ``dec_valid`` and ``dec_ready`` at the corner. Dispatch leaves along the south edge in slot order. Commit, flush, AHB-Lite, clocks, resets and scan are on the west edge.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - period
+     - 870 ps at SS 0.63 V 100 C, setup uncertainty 26 ps, hold 8 ps, 5% OCV
+   * - inputs
+     - decode 350 ps, commit 390 ps, flush 470 ps, ``dsp_ready`` 350 ps, AHB 1.0 ns
+   * - outputs
+     - dispatch 435 ps, ``dec_ready`` 435 ps, AHB 1.0 ns
+   * - crossings
+     - at most 870 ps on any synchronized path
+   * - port drive and load
+     - BUFx4 LVT, 4 fF (10 fF on AHB)
+   * - shift
+     - 10 ns, scan ports 3.0 ns in and out
+
+Every input goes into a register and every output leaves one, except ``dsp_ready``, ``dsp_valid`` and the raw ``flush_valid`` into the ``dec_ready`` flop. ``dsp_ready`` reaches the pointers of register R and the ``dec_ready`` flop in the same cycle, so its path has 870 - 350 - 26 = 494 ps less setup. The flush input has 870 - 470 - 26 = 374 ps to its register, so it goes into the flush register with no logic ahead of it. ``dsp_valid`` is an AND of two flops, within the 435 ps output budget.
