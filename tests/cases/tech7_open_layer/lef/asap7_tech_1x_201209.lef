@@ -1,0 +1,51 @@
+# LAYER M8 is never closed
+VERSION 5.8 ;
+BUSBITCHARS "[]" ;
+DIVIDERCHAR "/" ;
+
+UNITS
+  DATABASE MICRONS 1000 ;
+END UNITS
+
+LAYER M6
+  TYPE ROUTING ;
+  DIRECTION VERTICAL ;
+  PITCH 0.064 ;
+  WIDTH 0.032 ;
+END M6
+
+LAYER V6
+  TYPE CUT ;
+  WIDTH 0.032 ;
+END V6
+
+LAYER M7
+  TYPE ROUTING ;
+  DIRECTION HORIZONTAL ;
+  PITCH 0.064 ;
+  WIDTH 0.032 ;
+END M7
+
+LAYER V7
+  TYPE CUT ;
+  WIDTH 0.032 ;
+END V7
+
+LAYER M8
+  TYPE ROUTING ;
+  DIRECTION VERTICAL ;
+  WIDTH 0.04 ;
+
+LAYER V8
+  TYPE CUT ;
+  WIDTH 0.032 ;
+END V8
+
+LAYER M9
+  TYPE ROUTING ;
+  DIRECTION VERTICAL ;
+  PITCH 0.064 ;
+  WIDTH 0.032 ;
+END M9
+
+END LIBRARY
