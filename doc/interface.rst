@@ -384,13 +384,13 @@ AHB-Lite target
      - 1
      - ERROR response when 1
 
-A transfer is started by an address phase with ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans`` NONSEQ or SEQ. Bursts of SINGLE and INCR work as single transfers. The target has one transfer outstanding. It inserts wait states (``ahb_hreadyout`` low) while the transfer crosses into the core domain and back, typically 4 to 6 ``fabric_clk`` cycles, and completes with OKAY or with the two-cycle ERROR response. ``ahb_hrdata`` is 0 except in the last cycle of a read with OKAY.
+A transfer is started by an address phase with ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans`` NONSEQ or SEQ. Bursts of SINGLE and INCR work as single transfers. The target has one transfer outstanding. It inserts wait states (``ahb_hreadyout`` low) while the transfer crosses into the core domain and back, and completes with OKAY or with the two-cycle ERROR response. A read takes 5 ``fabric_clk`` cycles in its data phase and a write 6, at most 7 and 8 when a synchronizer resolves late. A transfer issued right behind another waits for the previous acknowledge to fall, up to about 11 cycles. ``ahb_hrdata`` is 0 except in the last cycle of a read with OKAY.
 
 A transfer gets ERROR, and changes nothing, when:
 
 * ``ahb_hsize`` is not 2 or the address is not a multiple of 4,
 * the address is not in the register table, or a write names a read-only register,
-* the core is in reset or initializing (until the fabric side has seen the core ready, up to three ``fabric_clk`` cycles after STATUS.ready rises),
+* the core is in reset or initializing (until the fabric side has seen the core ready, up to four ``fabric_clk`` cycles after STATUS.ready rises),
 * a CONST_LO or CONST_HI write names an entry that is valid or referenced (see below).
 
 Registers
@@ -497,15 +497,15 @@ Each reset can be asserted alone, at any time, and for any length at or above it
      - the contents of the SRAMs, which are rewritten or never read before they are written; the fabric half of the bridge
      - 4 ``core_clk`` cycles
    * - ``fabric_rst_n``
-     - the request of the fabric half, its response state and its synchronizers
-     - every core register; the held address, data and write flag of the bridge
+     - the request of the fabric half, its response state and its acknowledge synchronizer
+     - every core register, the held address, data and write flag of the bridge, and the synchronizer of the core's ready state
      - 4 ``fabric_clk`` cycles
 
 The core reset ends at the second rising edge of ``core_clk`` after ``core_rst_n`` rises. The block then initializes the free list for about 35 cycles with ``dec_ready`` low, and STATUS.ready rises when that is done. Commit, flush and decode must be idle from the assertion of ``core_rst_n`` until ``dec_ready`` first rises after it, because the block keeps nothing of the groups from before the reset. Inputs on these ports during that time are ignored.
 
-While the core is in reset or initializing, every AHB transfer gets ERROR and nothing is written. A transfer that is in progress when ``core_rst_n`` is asserted ends with ERROR. Its write may or may not have been performed, which makes no difference because the core reset clears every register.
+While the core is in reset or initializing, every AHB transfer gets ERROR and nothing is written. A transfer that is waiting for the core when ``core_rst_n`` is asserted ends with ERROR. One that the core has already answered may end with OKAY, and a read then returns the value from before the reset. Either way the core reset clears every register afterwards.
 
-The fabric reset ends at the second rising edge of ``fabric_clk`` after ``fabric_rst_n`` rises, and the first transfer may start in the next cycle. While the fabric half is in reset, ``ahb_hreadyout`` is 1, ``ahb_hresp`` is 0 and every address phase is ignored. A fabric reset clears only the request, so a write that has reached the core half is performed as issued, with its held address and data, or not at all, and never with mixed bits. The minimum length lets the core half finish that transfer and drop its acknowledge before the fabric half leaves reset. The derivation is in the specification.
+The fabric reset ends at the second rising edge of ``fabric_clk`` after ``fabric_rst_n`` rises, and the first transfer may start in the next cycle. While the fabric half is in reset, ``ahb_hreadyout`` is 1, ``ahb_hresp`` is 0 (from the first ``fabric_clk`` edge after ``fabric_rst_n`` falls, because the outputs come from flops) and every address phase is ignored. A fabric reset clears only the request, so a write that has reached the core half is performed as issued, with its held address and data, or not at all, and never with mixed bits. The minimum length lets the core half finish that transfer and drop its acknowledge before the fabric half leaves reset. The derivation is in the specification.
 
 Both resets together leave the block as after power-up.
 
