@@ -84,17 +84,62 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(wildcard design.json) $(SDC_FILE) tools/synth.t
 	$(SYNTH) 2>&1 | tee $(SYNTH_DIR)/synth.log
 
 # ---------------------------------------------------------------- floorplan and placement
-# Targets, files and settings of this section belong to flow/floorplan.tcl, flow/pdn.tcl and flow/place.tcl.
+# Each stage restarts from the database of the one before and writes its own and a DEF into build/STAGE/.
 
-export PNR_DIR := $(BUILD)/pnr
+.PHONY: pdn pictures check-floorplan check-floorplan-bad
 
-floorplan: $(SYNTH_NETLIST) $(TECH7_LEF)
-	mkdir -p $(PNR_DIR)
-	$(PNR) flow/floorplan.tcl 2>&1 | tee $(PNR_DIR)/floorplan.log
-	$(PNR) flow/pdn.tcl 2>&1 | tee $(PNR_DIR)/pdn.log
+export BUILD_DIR := $(BUILD)
+export TAP_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+LAYOUT_LEFS := $(TECH7_LEF) $(CELL_LEFS) $(TAP_LEF) $(MACRO_LEFS)
+FLOORPLAN_DB := $(BUILD)/floorplan/$(TOP).odb
+PDN_DB := $(BUILD)/pdn/$(TOP).odb
+PLACE_DB := $(BUILD)/place/$(TOP).odb
 
-place: floorplan
-	$(PNR) flow/place.tcl 2>&1 | tee $(PNR_DIR)/place.log
+# stage folders, which clean removes
+PNR_DIR := $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/pictures $(BUILD)/check_floorplan_bad
+
+# Pictures come from OpenROAD itself, which reads the stages' DEF.
+OPENROAD ?= openroad -no_init -no_splash -threads $(THREADS) -exit
+
+floorplan: $(FLOORPLAN_DB)
+pdn: $(PDN_DB)
+place: $(PLACE_DB)
+
+$(FLOORPLAN_DB): $(SYNTH_NETLIST) $(SDC_FILE) $(TECH7_LEF) flow/setup.tcl flow/floorplan.tcl flow/pins.tcl \
+                 flow/scan_swap.tcl
+	mkdir -p $(@D)
+	$(PNR) flow/floorplan.tcl 2>&1 | tee $(@D)/floorplan.log
+
+$(PDN_DB): $(FLOORPLAN_DB) flow/pdn.tcl
+	mkdir -p $(@D)
+	$(PNR) flow/pdn.tcl 2>&1 | tee $(@D)/pdn.log
+
+$(PLACE_DB): $(PDN_DB) flow/place.tcl flow/scan_stitch.tcl
+	mkdir -p $(@D)
+	$(PNR) flow/place.tcl 2>&1 | tee $(@D)/place.log
+
+pictures: $(BUILD)/pictures/floorplan.png $(BUILD)/pictures/place.png
+
+$(BUILD)/pictures/%.png: $(BUILD)/%/$(TOP).odb flow/picture.tcl
+	mkdir -p $(@D)
+	PICTURE_DEF=$(BUILD)/$*/$(TOP).def PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl 2>&1 \
+	    | tee $(@D)/$*.log
+
+check-floorplan: $(PLACE_DB)
+	python3 scripts/check_floorplan.py $(BUILD)/place/$(TOP).def $(LAYOUT_LEFS:%=--lef %) 2>&1 \
+	    | tee $(BUILD)/place/check_floorplan.log
+
+# The bad case breaks every rule once: the check must fail, and on exactly the expected rules.
+check-floorplan-bad:
+	mkdir -p $(BUILD)/check_floorplan_bad
+	if python3 scripts/check_floorplan.py tests/cases/floorplan_bad.def $(LAYOUT_LEFS:%=--lef %) \
+	    > $(BUILD)/check_floorplan_bad/check.log 2>&1; then \
+	    cat $(BUILD)/check_floorplan_bad/check.log; echo "check-floorplan-bad: the bad case passed"; exit 1; fi
+	cat $(BUILD)/check_floorplan_bad/check.log
+	sed -n 's/^check_floorplan: FAIL: \([^:]*\):.*/\1/p' $(BUILD)/check_floorplan_bad/check.log \
+	    > $(BUILD)/check_floorplan_bad/failed.txt
+	diff tests/cases/floorplan_bad.expected $(BUILD)/check_floorplan_bad/failed.txt
+	@echo "check-floorplan-bad: every broken rule was found"
 
 # ---------------------------------------------------------------- housekeeping
 

@@ -1,0 +1,50 @@
+# Layout setup
+
+set design $::env(TOP)
+set build_dir $::env(BUILD_DIR)
+set_thread_count $::env(THREADS)
+
+# corners
+define_corners SS TT FF
+foreach corner {SS TT FF} {
+    foreach lib [concat $::env(${corner}_LIBS) $::env(MACRO_LIBS)] {
+        read_liberty -corner $corner $lib
+    }
+}
+
+# design, from the netlist or from the previous stage
+if {[string match *.odb $design_input]} {
+    read_db $design_input
+} else {
+    read_lef $::env(TECH7_LEF)
+    foreach lef [concat $::env(CELL_LEFS) $::env(TAP_LEF) $::env(MACRO_LEFS)] {
+        read_lef $lef
+    }
+    read_verilog $design_input
+    link_design $design
+}
+puts "setup: $design from $design_input"
+
+# constraints
+read_sdc $::env(SDC_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# wires of the seven-layer stack
+source $::env(TECH7_DIR)/setRC.tcl
+
+# Keep signals off M1, which holds the rails and the cells' pins.
+proc set_layers {} {
+    set_routing_layers -signal M2-M7 -clock M4-M7
+}
+if {[string match *.odb $design_input]} {
+    set_layers
+}
+
+# Write the stage's database and its DEF, which other tools and the checks read.
+proc write_stage {stage} {
+    set folder $::build_dir/$stage
+    file mkdir $folder
+    write_db $folder/$::design.odb
+    write_def $folder/$::design.def
+    puts "$stage: wrote $folder/$::design.odb and .def"
+}
