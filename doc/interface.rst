@@ -331,7 +331,7 @@ When flushes meet, the outcome is defined as follows. Age is counted from the ol
    * - two flushes into one group without a checkpoint, keep decreasing
      - the second undoes only the slots between the two keeps
 
-After a restore has ended (``dec_ready`` high), the branch unit must not send a flush for a point younger than the restored one, because those group numbers are used again.
+A flush is during a restore when it is on the pins in a cycle after the first flush's while ``dec_ready`` is still low. The branch unit never sends a flush for a squashed group. After a restore has ended (``dec_ready`` high) no flush may name a point younger than the restored one, because those group numbers are used again.
 
 AHB-Lite target
 ---------------
@@ -469,7 +469,7 @@ Addresses are byte addresses. Unused bits read as 0 and are ignored on writes. E
 
 Counters wrap at 2\ :sup:`32`. A write to ECC_COUNT or a FOLD counter sets it to 0, and counts from groups renamed while the write crosses may land before or after the clear.
 
-ECC_INJECT: a write with bit 8 set arms the injection. The next code word that the free list writes from its gather buffers (not the words written at initialization) is stored with bit [5:0] inverted, and bit 8 then clears. Bits 0 to 39 are the four register numbers (register r of the word in bits 10r+9 to 10r) and bits 40 to 45 the check bits. When that word is read, the error is corrected, the registers come out right, and ECC_COUNT advances by one. A bit number above 45 inverts nothing but still disarms.
+ECC_INJECT: a write with bit 8 set arms the injection. The next code word that the free list writes from its gather buffers (not the words written at initialization) is stored with bit [5:0] inverted, and bit 8 then clears. Bits 0 to 39 are the four register numbers (register r of the word in bits 10r+9 to 10r) and bits 40 to 45 the check bits. Each time that word is read into a head buffer, the error is corrected, the registers come out right, and ECC_COUNT advances by one. A restore can read the word again, so one injection can count more than once. A bit number above 45 inverts nothing but still disarms.
 
 Constant table
 --------------
@@ -478,7 +478,7 @@ A value is written in two halves, CONST_LO and CONST_HI, and the entry is then m
 
 A write of 1 to CONST_CTRL of an invalid entry writes the value into p(k+1) of the register file on ``dsp_const_*`` (one cycle with ``dsp_const_valid`` high, ``dsp_const_reg`` = k+1) and sets the entry valid. Groups that enter stage I from the next cycle on can match it. A write of 1 to a valid entry changes nothing. A write of 0 clears valid, and groups that enter stage I from the next cycle on no longer match. Groups renamed while a CONST_CTRL or IDIOM_EN write crosses may see the old or the new setting, and every group sees one setting for all its slots.
 
-Reads and writes are performed in the core domain in the order the bus issues them. A read of FREE_COUNT returns the count at the moment the core performs it.
+Reads and writes are performed in the core domain in the order the bus issues them. A read of FREE_COUNT returns the count at the moment the core performs it. During a walk the count keeps its value from before the flush until the walk ends, and in the cycle after a checkpoint restore's map write it can read up to 8 high.
 
 Resets
 ------

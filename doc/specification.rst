@@ -147,17 +147,17 @@ Checkpoint restore (``flush_ckpt_valid`` = 1), for a flush at point (g, k) with 
    * - Cycle after edge f
      - Action
    * - 1
-     - read snapshot c and record g; compute T = T(c) + registers taken by slots 0 to k-1 (from the mask in flops); start the free-list head re-read from that T
+     - read snapshot c and record g, load T and T_R with T(c) from the flops, and start the free-list head re-read at T(c)
    * - 2
-     - write the map once: for each entry the new mapping of the latest slot below k of record g that writes it, else the snapshot
+     - write the map once (for each entry the new mapping of the latest slot below k of record g that writes it, else the snapshot), and step T and T_R over the registers taken by slots 0 to k-1 (from the allocation mask in flops)
    * - 3
-     - head buffers complete; write record g back with destination valid cleared from slot k on (when k < ``SLOTS``); the restore ends and ``dec_ready`` is high from the edge that ends this cycle
+     - the head words are in place, record g is written back with destination valid cleared from slot k on (when k < ``SLOTS``), and the restore ends, with ``dec_ready`` high from the edge that ends this cycle
    
-After the restore Y = g, T_R = T, N = g+1, the checkpoint count is c+1 and both staging registers are empty.
+If the kept registers cross into the next head word, that bank's second word arrives one cycle later, before any group can reach F. After the restore Y = g, T_R = T, N = g+1 and the checkpoint count is c+1. The staging register of the squashed group that loaded R at edge f never writes its snapshot, and its record never counts, because Y has moved back past it.
 
-Walk (``flush_ckpt_valid`` = 0): the history is walked from Y back to g, one record a cycle. The first record is taken from the staging register if it still holds Y's record, else from the SRAM. Every slot of the records after g, and the slots from k on of record g, are undone: the map entry of the slot's destination takes its old mapping, T_R drops by one for each undone slot that took a register, and a group that is undone whole gives back its checkpoint. When several undone slots of one record write the same register, the earliest slot's old mapping wins, so the walk drives the eight map write ports in reverse slot order. Records are walked from young to old, so across records the oldest undone mapping is the one that stays. When the walk reaches g, T = T_R, the head buffers are re-read, record g is written back as for a checkpoint restore, Y = g and N = g+1.
+Walk (``flush_ckpt_valid`` = 0): the history is walked from Y back to g, one record a cycle, starting one cycle after the flush is decided. The record of the group that loaded R at edge f is written to the SRAM in cycle 1 as usual, so the walk reads every record, the youngest included, from the SRAM. Every slot of the records after g, and the slots from k on of record g, are undone: the map entry of the slot's destination takes its old mapping, T_R drops by one for each undone slot that took a register, and a group that is undone whole gives back its checkpoint. When several undone slots of one record write the same register, the earliest slot's old mapping wins, so the walk drives the eight map write ports in reverse slot order. Records are walked from young to old, so across records the oldest undone mapping is the one that stays. When the walk reaches g, T = T_R, the head buffers are re-read, record g is written back as for a checkpoint restore, Y = g and N = g+1.
 
-Every restore, of either kind, moves Y and T_R to the restored point and empties the staging registers. A second flush before any new group reaches R therefore walks only what lies between its point and the first one's.
+Every restore, of either kind, moves Y and T_R to the restored point, and the record staging register then holds the written-back record of g with nothing left to write. A second flush before any new group reaches R therefore walks only what lies between its point and the first one's. During a walk T and FREE_COUNT keep their values from before the flush until the walk ends.
 
 A flush during a restore or walk is compared with the point being restored (and with the waiting point, if any), counting age from H and, within one group, by keep. A younger or equal point is ignored. An older point with a checkpoint abandons the running restore and starts at once, which is safe because it overwrites the whole map and T from its snapshot. An older point without a checkpoint waits and starts when the running restore ends.
 
