@@ -1,7 +1,7 @@
 Goatfish-RNM interface
 ======================
 
-Goatfish-RNM renames one group of up to ``SLOTS`` micro-ops per ``core_clk`` cycle. This document gives what is seen at the ports and in the AHB-Lite registers, fully enough to verify the block from its pins. Widths are given for ``SLOTS`` = 8. Every bus is flat and packed with slot 0 in the low bits, and the sources of a slot are packed with source 0 in the low bits. The micro-architecture behind these rules is in the Goatfish-RNM specification.
+Goatfish-RNM renames one group of up to ``SLOTS`` micro-ops per ``core_clk`` cycle. This document gives what is seen at the ports and in the AHB-Lite registers, fully enough to verify the block from its pins. Widths are given for ``SLOTS`` = 7, the size at which the block is built. Every bus is flat and packed with slot 0 in the low bits, and the sources of a slot are packed with source 0 in the low bits. The micro-architecture behind these rules is in the Goatfish-RNM specification.
 
 Clocks and resets
 -----------------
@@ -72,35 +72,35 @@ Decode link
      - the group is taken at the rising edge where both are high (driven from a flop)
    * - ``dec_slot_valid``
      - in
-     - 8
+     - 7
      - micro-op present in the slot
    * - ``dec_op``
      - in
-     - 8 x 5
+     - 7 x 5
      - micro-op class (table below)
    * - ``dec_src_valid``
      - in
-     - 8 x 3
+     - 7 x 3
      - source present
    * - ``dec_src``
      - in
-     - 8 x 3 x 6
+     - 7 x 3 x 6
      - architectural source register
    * - ``dec_dst_valid``
      - in
-     - 8
+     - 7
      - the slot writes an architectural register
    * - ``dec_dst``
      - in
-     - 8 x 6
+     - 7 x 6
      - architectural destination register
    * - ``dec_imm``
      - in
-     - 8 x 64
+     - 7 x 64
      - immediate
    * - ``dec_ctrl``
      - in
-     - 8 x 24
+     - 7 x 24
      - control bits, passed to dispatch unchanged
 
 A slot whose ``dec_slot_valid`` bit is 0 is ignored, whatever its other fields hold. Source and destination valid bits count only in a valid slot. A group may have no valid slot. It is then renamed and dispatched like any other group, with a history entry and no registers.
@@ -150,35 +150,35 @@ Dispatch link
      - the group is taken at the rising edge where both are high
    * - ``dsp_slot_valid``
      - out
-     - 8
+     - 7
      - copy of ``dec_slot_valid``
    * - ``dsp_src_tag``
      - out
-     - 8 x 3 x 12
+     - 7 x 3 x 12
      - renamed source tags
    * - ``dsp_dst_valid``
      - out
-     - 8
+     - 7
      - the slot has a new mapping (valid slot with a valid destination)
    * - ``dsp_dst_tag``
      - out
-     - 8 x 12
+     - 7 x 12
      - new mapping of the destination
    * - ``dsp_old_tag``
      - out
-     - 8 x 12
+     - 7 x 12
      - mapping that the new one replaces
    * - ``dsp_old_free``
      - out
-     - 8
+     - 7
      - the old mapping is a pool register (kind 0, p17 or above), to be freed when the slot commits
    * - ``dsp_folded``
      - out
-     - 8
+     - 7
      - the result is known at rename and the micro-op needs no execution
    * - ``dsp_imm``, ``dsp_ctrl``
      - out
-     - 8 x 64, 8 x 24
+     - 7 x 64, 7 x 24
      - copies of ``dec_imm`` and ``dec_ctrl``
    * - ``dsp_group``
      - out
@@ -255,11 +255,11 @@ Commit
      - Meaning
    * - ``cmt_free_valid``
      - in
-     - 8
+     - 7
      - lane carries a register to free
    * - ``cmt_free_reg``
      - in
-     - 8 x 10
+     - 7 x 10
      - register number
    * - ``cmt_retire``
      - in
@@ -291,7 +291,7 @@ Flush and restore
    * - ``flush_keep``
      - in
      - 4
-     - number of slots of that group that stay, 0 to 8 (values above ``SLOTS`` count as ``SLOTS``)
+     - number of slots of that group that stay, 0 to ``SLOTS`` (larger values count as ``SLOTS``)
    * - ``flush_ckpt_valid``, ``flush_ckpt``
      - in
      - 1, 7

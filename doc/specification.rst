@@ -1,9 +1,35 @@
 Goatfish-RNM specification
 ==========================
 
-Goatfish-RNM is the register rename stage of the wide out-of-order core. It renames one group of up to eight micro-ops in every cycle of ``core_clk`` (870 ps at SS, 0.63 V, 100 C), binds zeroing idioms to physical register p0, turns small immediates into inline tags, matches large constants against a 16-entry shared table, and folds one level of add-immediate inside a group. It is one flat hardened level, ``goatfish_rnm``, on ASAP7 cut to seven metal layers. The ports, registers and ordering rules are in the Goatfish-RNM interface document. This document gives the micro-architecture, the clocking and reset scheme, the floorplan and the budgets.
+Goatfish-RNM is the register rename stage of the wide out-of-order core. It renames one group of up to ``SLOTS`` micro-ops in every cycle of ``core_clk`` (870 ps at SS, 0.63 V, 100 C), binds zeroing idioms to physical register p0, turns small immediates into inline tags, matches large constants against a 16-entry shared table, and folds one level of add-immediate inside a group. It is one flat hardened level, ``goatfish_rnm``, on ASAP7 cut to seven metal layers. The ports, registers and ordering rules are in the Goatfish-RNM interface document. This document gives the micro-architecture, the clocking and reset scheme, the floorplan and the budgets.
 
-The size parameter is ``SLOTS``, the number of rename slots in a group. It is 8 and can be set from 5 to 8. Figures below are for 8.
+The size parameter is ``SLOTS``, the number of rename slots in a group, accepted from 5 to 8. The block is built at ``SLOTS`` = 7, the value whose first synthesis came nearest the planned 85,000 cells (run record ``runs/synth-slots.rst``).
+
+.. list-table:: Synthesized cells by size (estimates, before scan, tree and repair)
+   :header-rows: 1
+
+   * - ``SLOTS``
+     - Cells
+     - Registers
+     - Area (um\ :sup:`2`, with macros)
+   * - 8
+     - 93,006
+     - 14,463
+     - 20,278
+   * - 7
+     - 83,359
+     - 13,398
+     - 19,052
+   * - 6
+     - 74,165
+     - 12,341
+     - 17,836
+   * - 5
+     - 65,521
+     - 11,292
+     - 16,655
+
+Figures below are for ``SLOTS`` = 7 where a width depends on it. A group then has 28 map reads (21 sources and 7 old mappings) and the map table has 7 write ports.
 
 Units
 -----
@@ -25,10 +51,10 @@ Units
      - one-level fold, fit check, allocation prefix and bank select, checkpoint and group number, register F
    * - map table
      - ``rnm_map_table``, ``rnm_map_entry``
-     - 64 entries of 12 bits in flops, one clock gate per entry, eight write ports and the restore load
+     - 64 entries of 12 bits in flops, one clock gate per entry, one write port per slot and the restore load
    * - resolver
      - ``rnm_resolver``
-     - 32 map reads with the in-group bypass, old mappings, the history record
+     - four map reads per slot with the in-group bypass, old mappings, the history record
    * - dispatch buffer
      - ``rnm_dispatch_buffer``
      - register R, two group entries with pointer-selected outputs
@@ -73,7 +99,7 @@ A group moves through four registers. Each stage holds its group until the next 
      - 64-bit fold add and fit check, allocation prefix, bank select from the free-list heads
    * - R
      - the renamed group (two entries)
-     - 32 map reads, in-group bypass, old mappings; the map table is written at the same edge
+     - four map reads per slot, in-group bypass, old mappings; the map table is written at the same edge
 
 Latency is three cycles from the edge that loads D to the edge that loads R, one less than the four allowed. At the edge that loads R the map table takes the group's new mappings from register F, the snapshot staging register takes the map table as it was before the group (for a group with a checkpoint), and the history staging register takes the group's record. Both staging registers write their SRAMs in the next cycle.
 
@@ -155,7 +181,7 @@ Checkpoint restore (``flush_ckpt_valid`` = 1), for a flush at point (g, k) with 
    
 If the kept registers cross into the next head word, that bank's second word arrives one cycle later, before any group can reach F. After the restore Y = g, T_R = T, N = g+1 and the checkpoint count is c+1. The staging register of the squashed group that loaded R at edge f never writes its snapshot, and its record never counts, because Y has moved back past it.
 
-Walk (``flush_ckpt_valid`` = 0): the history is walked from Y back to g, one record a cycle, starting one cycle after the flush is decided. The record of the group that loaded R at edge f is written to the SRAM in cycle 1 as usual, so the walk reads every record, the youngest included, from the SRAM. Every slot of the records after g, and the slots from k on of record g, are undone: the map entry of the slot's destination takes its old mapping, T_R drops by one for each undone slot that took a register, and a group that is undone whole gives back its checkpoint. When several undone slots of one record write the same register, the earliest slot's old mapping wins, so the walk drives the eight map write ports in reverse slot order. Records are walked from young to old, so across records the oldest undone mapping is the one that stays. When the walk reaches g, T = T_R, the head buffers are re-read, record g is written back as for a checkpoint restore, Y = g and N = g+1.
+Walk (``flush_ckpt_valid`` = 0): the history is walked from Y back to g, one record a cycle, starting one cycle after the flush is decided. The record of the group that loaded R at edge f is written to the SRAM in cycle 1 as usual, so the walk reads every record, the youngest included, from the SRAM. Every slot of the records after g, and the slots from k on of record g, are undone: the map entry of the slot's destination takes its old mapping, T_R drops by one for each undone slot that took a register, and a group that is undone whole gives back its checkpoint. When several undone slots of one record write the same register, the earliest slot's old mapping wins, so the walk drives the map write ports in reverse slot order. Records are walked from young to old, so across records the oldest undone mapping is the one that stays. When the walk reaches g, T = T_R, the head buffers are re-read, record g is written back as for a checkpoint restore, Y = g and N = g+1.
 
 Every restore, of either kind, moves Y and T_R to the restored point, and the record staging register then holds the written-back record of g with nothing left to write. A second flush before any new group reaches R therefore walks only what lies between its point and the first one's. During a walk T and FREE_COUNT keep their values from before the flush until the walk ends.
 
@@ -164,7 +190,7 @@ A flush during a restore or walk is compared with the point being restored (and 
 Map table
 ---------
 
-Each of the 64 entries is a 12-bit register behind its own clock gate, enabled when a write port or the restore load names it. The eight write ports carry (destination, tag) pairs. In rename the latest slot that names an entry wins. In a walk the ports are fed in reverse slot order, so the same priority gives the earliest slot. The restore load writes every entry from the snapshot unless a port writes it in the same cycle. The table drives its 768 bits to the resolver's 32 read ports and to the snapshot staging register.
+Each of the 64 entries is a 12-bit register behind its own clock gate, enabled when a write port or the restore load names it. The write ports, one per slot, carry (destination, tag) pairs. In rename the latest slot that names an entry wins. In a walk the ports are fed in reverse slot order, so the same priority gives the earliest slot. The restore load writes every entry from the snapshot unless a port writes it in the same cycle. The table drives its 768 bits to the resolver's read ports (four per slot) and to the snapshot staging register.
 
 AHB-Lite target and registers
 -----------------------------
@@ -203,11 +229,11 @@ The outline is a square bounding box with its north-east quarter removed. The no
    * - north-west arm
      - checkpoint SRAMs in columns against the north and west edges, pins toward the map; decode slots 0 to 3 along the notch edge with their D register and stage I logic
    * - south-east arm
-     - history SRAMs against the east edge, pins facing west; decode slots 4 to 7 along the notch edge with their D register and stage I logic
+     - history SRAMs against the east edge, pins facing west; decode slots 4 to 6 along the notch edge with their D register and stage I logic
    * - south-west quadrant
      - map table and resolver at the inner corner, free-list banks between the commit pins and stage F, AHB bridge and synchronizers at the west edge, register R along the south edge
 
-Decode slots 0 to 3 enter on the notch's west-facing edge and slots 4 to 7 on its north-facing edge, with ``dec_valid`` and ``dec_ready`` at the corner. Dispatch leaves along the south edge in slot order. Commit, flush, AHB-Lite, clocks, resets and scan are on the west edge.
+Decode slots 0 to 3 enter on the notch's west-facing edge and slots 4 to 6 on its north-facing edge, with ``dec_valid`` and ``dec_ready`` at the corner. Dispatch leaves along the south edge in slot order. Commit, flush, AHB-Lite, clocks, resets and scan are on the west edge.
 
 Budgets
 -------
