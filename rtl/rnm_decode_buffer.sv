@@ -40,7 +40,6 @@ module rnm_decode_buffer
   localparam int SLOT_W = 2 + OP_W + SRCS + SRCS * ARCH_W + ARCH_W + IMM_W + CTRL_W;
 
   logic [SLOT_W-1:0] entry [2][SLOTS];
-  logic [SLOT_W-1:0] decode_word [SLOTS];
   logic [SLOT_W-1:0] head_word [SLOTS];
   logic              write_pointer;
   logic [SLOTS-1:0]  read_pointer;
@@ -52,22 +51,19 @@ module rnm_decode_buffer
   logic              full_next;
   logic              dec_ready_q;
 
-  // pack the decode fields of each slot
-  always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      decode_word[s] = {dec_ctrl[s*CTRL_W +: CTRL_W], dec_imm[s*IMM_W +: IMM_W], dec_dst[s*ARCH_W +: ARCH_W],
-                        dec_dst_valid[s], dec_src[s*SRCS*ARCH_W +: SRCS*ARCH_W], dec_src_valid[s*SRCS +: SRCS],
-                        dec_op[s*OP_W +: OP_W], dec_slot_valid[s]};
-    end
-  end
-
   // write the free entry in every cycle
   always_ff @(posedge clk) begin
-    if (!full && !write_pointer) begin
-      entry[0] <= decode_word;
-    end
-    if (!full && write_pointer) begin
-      entry[1] <= decode_word;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (!full && !write_pointer) begin
+        entry[0][s] <= {dec_ctrl[s*CTRL_W +: CTRL_W], dec_imm[s*IMM_W +: IMM_W], dec_dst[s*ARCH_W +: ARCH_W],
+                         dec_dst_valid[s], dec_src[s*SRCS*ARCH_W +: SRCS*ARCH_W], dec_src_valid[s*SRCS +: SRCS],
+                         dec_op[s*OP_W +: OP_W], dec_slot_valid[s]};
+      end
+      if (!full && write_pointer) begin
+        entry[1][s] <= {dec_ctrl[s*CTRL_W +: CTRL_W], dec_imm[s*IMM_W +: IMM_W], dec_dst[s*ARCH_W +: ARCH_W],
+                         dec_dst_valid[s], dec_src[s*SRCS*ARCH_W +: SRCS*ARCH_W], dec_src_valid[s*SRCS +: SRCS],
+                         dec_op[s*OP_W +: OP_W], dec_slot_valid[s]};
+      end
     end
   end
 
