@@ -11,7 +11,7 @@ export BUILD_DIR := build
 BUILD := $(BUILD_DIR)
 export THREADS
 export TOP := goatfish_rnm
-export SLOTS ?= 8
+export SLOTS ?= 7
 
 all: synth
 
@@ -89,7 +89,7 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(wildcard design.json) $(SDC_FILE) tools/synth.t
 .PHONY: pdn pictures check-floorplan check-floorplan-bad
 
 export BUILD_DIR := $(BUILD)
-export TAP_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+export TAP_LEF :=
 LAYOUT_LEFS := $(TECH7_LEF) $(CELL_LEFS) $(TAP_LEF) $(MACRO_LEFS)
 FLOORPLAN_DB := $(BUILD)/floorplan/$(TOP).odb
 PDN_DB := $(BUILD)/pdn/$(TOP).odb
@@ -125,6 +125,14 @@ $(BUILD)/pictures/%.png: $(BUILD)/%/$(TOP).odb flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/$*/$(TOP).def PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl 2>&1 \
 	    | tee $(@D)/$*.log
 
+# Small picture for the README, from the latest stage given (default: placement)
+README_STAGE ?= place
+.PHONY: readme-picture
+readme-picture: $(BUILD)/$(README_STAGE)/$(TOP).odb flow/picture.tcl
+	mkdir -p doc/images
+	PICTURE_DEF=$(BUILD)/$(README_STAGE)/$(TOP).def PICTURE=doc/images/layout.png PICTURE_WIDTH=480 \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl 2>&1 | tee $(BUILD)/pictures/readme.log
+
 check-floorplan: $(PLACE_DB)
 	python3 scripts/check_floorplan.py $(BUILD)/place/$(TOP).def $(LAYOUT_LEFS:%=--lef %) 2>&1 \
 	    | tee $(BUILD)/place/check_floorplan.log
@@ -141,7 +149,158 @@ check-floorplan-bad:
 	diff tests/cases/floorplan_bad.expected $(BUILD)/check_floorplan_bad/failed.txt
 	@echo "check-floorplan-bad: every broken rule was found"
 
+# ---------------------------------------------------------------- clock tree, routing and GDS
+# Each stage restarts from the saved database of the one before. Its rule depends on checksum files,
+# which are rewritten only when a checksum changes, so that a stage runs again only when the content
+# of one of its inputs has changed.
+
+.PHONY: cts route eco gds views final check-stack check-slvt check-clock check-stack-bad check-slvt-bad \
+        check-clock-bad
+
+# Skew allowed between any two registers of a clock (ps), which keeps the port registers close to
+# the mean arrival that the port budgets count from. The clock tree and the clock check both use it.
+export CLOCK_MAX_SKEW := 30
+
+# Hold slack kept in hand at every repair (ps), for extraction and for flat timing at the top.
+export HOLD_MARGIN := 10
+
+CTS_DB := $(BUILD)/cts/$(TOP).odb
+ROUTE_DB := $(BUILD)/route/$(TOP).odb
+ROUTED_DEF := $(BUILD)/route/routed.def
+FINAL_DB := $(BUILD)/final/$(TOP).odb
+FINAL_DEF := $(BUILD)/final/$(TOP).def
+FINAL_GDS := $(BUILD)/final/$(TOP).gds
+ECO_ROUTE_DB := $(BUILD)/eco/route/$(TOP).odb
+ECO_ROUTED_DEF := $(BUILD)/eco/route/routed.def
+ECO_DB := $(BUILD)/eco/$(TOP).odb
+ECO_GDS := $(BUILD)/eco/$(TOP).gds
+PNR_DIR += $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/eco $(BUILD)/views $(BUILD)/hash \
+           $(BUILD)/check_bad
+
+# checksum of each input, rewritten only when it differs
+hashed = $(patsubst %,$(BUILD)/hash/%.sha256,$(1))
+
+$(BUILD)/hash/%.sha256: %
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "hash: $< changed"; fi
+
+# The kit's cell layouts, one file for each library of LEF views.
+CELL_GDS := $(patsubst %.lef,%.gds,$(subst /lef/,/gds/,$(subst _1x_,_,$(CELL_LEFS) $(TAP_LEF))))
+KIT_LYT := $(PLATFORM_DIR)/KLayout/asap7.lyt
+PYTHON_EXE ?= python3
+
+cts: $(CTS_DB)
+route: $(FINAL_DB)
+gds: $(FINAL_GDS)
+eco: $(ECO_DB) $(ECO_GDS)
+final: $(FINAL_GDS)
+
+$(CTS_DB): $(call hashed,$(PLACE_DB) $(SDC_FILE) flow/setup.tcl flow/cts.tcl)
+	mkdir -p $(@D)
+	$(PNR) flow/cts.tcl 2>&1 | tee $(@D)/cts.log
+
+# global route, repair on its wires, antennas and fill
+$(ROUTE_DB): $(call hashed,$(CTS_DB) $(SDC_FILE) flow/setup.tcl flow/route.tcl)
+	mkdir -p $(@D)
+	$(PNR) flow/route.tcl 2>&1 | tee $(@D)/route.log
+
+# detailed route, by the router that tools.mk names
+$(ROUTED_DEF): $(call hashed,$(ROUTE_DB) flow/detail_route.tcl)
+	ROUTE_DIR=$(@D) $(DROUTE) flow/detail_route.tcl 2>&1 | tee $(@D)/detail_route.log
+
+# routed database and DEF for sign-off, with timing on extracted wires
+$(FINAL_DB): $(call hashed,$(ROUTED_DEF) $(SDC_FILE) flow/setup.tcl flow/finish.tcl)
+	mkdir -p $(@D)
+	ROUTE_DIR=$(BUILD)/route STAGE=final $(PNR) flow/finish.tcl 2>&1 | tee $(@D)/finish.log
+
+# The ECO repairs what the routed database still misses and routes only the nets that it touched.
+$(ECO_ROUTE_DB): $(call hashed,$(FINAL_DB) $(SDC_FILE) flow/setup.tcl flow/eco.tcl)
+	mkdir -p $(@D)
+	$(PNR) flow/eco.tcl 2>&1 | tee $(@D)/eco.log
+
+$(ECO_ROUTED_DEF): $(call hashed,$(ECO_ROUTE_DB) flow/detail_route.tcl)
+	ROUTE_DIR=$(@D) $(DROUTE) flow/detail_route.tcl 2>&1 | tee $(@D)/detail_route.log
+
+$(ECO_DB): $(call hashed,$(ECO_ROUTED_DEF) $(SDC_FILE) flow/setup.tcl flow/finish.tcl)
+	ROUTE_DIR=$(BUILD)/eco/route STAGE=eco $(PNR) flow/finish.tcl 2>&1 | tee $(@D)/finish.log
+
+# GDS of a routed stage, with the kit's cells merged in
+$(BUILD)/%/$(TOP).gds: $(call hashed,$(BUILD)/%/$(TOP).odb flow/gds.py $(TECH7_LEF))
+	$(PYTHON_EXE) flow/gds.py $(BUILD)/$*/$(TOP).def $@ --lyt $(TECH7_DIR)/KLayout/asap7.lyt \
+	    $(LAYOUT_LEFS:%=--lef %) $(CELL_GDS:%=--gds %) 2>&1 | tee $(@D)/gds.log
+
+# Hand-off views of the routed block, by default of the final database. Each timing view is written in a
+# session with its corner alone, from constraints without the port driver, which the top supplies.
+VIEWS_FROM ?= final
+export VIEWS_FROM
+VIEWS_DIR := $(BUILD)/views
+VIEW_SDC := $(VIEWS_DIR)/timing_model.sdc
+VIEW_CORNERS := SS TT FF
+
+views: $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.lib) $(VIEWS_DIR)/$(TOP).lef
+
+$(VIEW_SDC): $(SDC_FILE)
+	mkdir -p $(@D)
+	{ echo "# Generated by make views from $(SDC_FILE), without set_driving_cell"; \
+	  sed '/^set_driving_cell/d' $(SDC_FILE); } > $@
+
+$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(call hashed,$(BUILD)/$(VIEWS_FROM)/$(TOP).odb \
+                                                      flow/setup.tcl flow/views.tcl) $(VIEW_SDC)
+	VIEW_CORNER=$* SDC_FILE=$(VIEW_SDC) $(PNR) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/views_$*.log
+
+$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).sdc &: \
+        $(call hashed,$(BUILD)/$(VIEWS_FROM)/$(TOP).odb flow/setup.tcl flow/abstract.tcl) $(VIEW_SDC)
+	SDC_FILE=$(VIEW_SDC) $(PNR) flow/abstract.tcl 2>&1 | tee $(VIEWS_DIR)/abstract.log
+
+# own measurements of the routed layout
+check-stack: $(FINAL_GDS)
+	python3 scripts/check_stack.py $(FINAL_DEF) $(LAYOUT_LEFS:%=--lef %) --gds $(FINAL_GDS) --lyt $(KIT_LYT) 2>&1 \
+	    | tee $(BUILD)/final/check_stack.log
+
+check-slvt: $(FINAL_DB)
+	python3 scripts/check_slvt.py $(FINAL_DEF) $(LAYOUT_LEFS:%=--lef %) 2>&1 | tee $(BUILD)/final/check_slvt.log
+
+check-clock: $(FINAL_DB)
+	CHECK_DEF=$(FINAL_DEF) CHECK_SDC=$(SDC_FILE) CHECK_OUT=$(BUILD)/final/check_clock \
+	    $(OPENROAD) scripts/check_clock.tcl 2>&1 | tee $(BUILD)/final/check_clock.log
+
+# Each bad case must fail, on exactly the rules that its .expected file lists.
+expect_failures = \
+	if $(2) > $(BUILD)/check_bad/$(1).log 2>&1; then \
+	    cat $(BUILD)/check_bad/$(1).log; echo "$(1): the bad case passed"; exit 1; fi; \
+	cat $(BUILD)/check_bad/$(1).log; \
+	sed -n 's/^[a-z_]*: FAIL: \([^:]*\):.*/\1/p' $(BUILD)/check_bad/$(1).log > $(BUILD)/check_bad/$(1).failed; \
+	diff tests/cases/$(1).expected $(BUILD)/check_bad/$(1).failed; \
+	echo "$(1): every broken rule was found"
+
+check-stack-bad:
+	mkdir -p $(BUILD)/check_bad
+	$(PYTHON_EXE) tests/cases/stack_bad_gds.py $(BUILD)/check_bad/stack_bad.gds
+	$(call expect_failures,stack_bad,python3 scripts/check_stack.py tests/cases/stack_bad.def \
+	    $(LAYOUT_LEFS:%=--lef %) --gds $(BUILD)/check_bad/stack_bad.gds --lyt $(KIT_LYT))
+
+check-slvt-bad:
+	mkdir -p $(BUILD)/check_bad
+	$(call expect_failures,slvt_bad,python3 scripts/check_slvt.py tests/cases/slvt_bad.def $(LAYOUT_LEFS:%=--lef %))
+
+check-clock-bad:
+	mkdir -p $(BUILD)/check_bad
+	$(call expect_failures,clock_bad,CHECK_DEF=tests/cases/clock_bad.def CHECK_SDC=tests/cases/clock_bad.sdc \
+	    CHECK_OUT=$(BUILD)/check_bad/clock $(OPENROAD) scripts/check_clock.tcl)
+
 # ---------------------------------------------------------------- housekeeping
 
 clean:
 	rm -rf $(TECH7_DIR) $(BUILD)/tech7_cases $(SYNTH_DIR) $(PNR_DIR)
+
+# ---------------------------------------------------------------- continuous integration
+
+.PHONY: ci
+ci:
+	scripts/ci_steps.sh
+
+# worst paths by unit and the ready/valid ports, at a stage (default: placement)
+.PHONY: report-stages
+report-stages:
+	REPORT_STAGE=$(README_STAGE) $(PNR) flow/report_stages.tcl 2>&1 | tee $(BUILD)/$(README_STAGE)/stages.log

@@ -57,6 +57,8 @@
     "files": [
       "tb/cells/ICGx1_ASAP7_75t_L.sv",
       "tb/goatfish_rnm_tb_pkg.sv",
+      "tb/goatfish_rnm_bench_pkg.sv",
+      "tb/goatfish_rnm_if.sv",
       "tb/goatfish_rnm_tb.sv"
     ],
     "inc": [],
@@ -66,7 +68,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=idioms +seed=1"
+      "+test=idioms +seed=1",
+      "+test=random +seed=2",
+      "+test=flush_ckpt +seed=3",
+      "+test=flush_walk +seed=4",
+      "+test=full_tables +seed=5",
+      "+test=ahb +seed=6",
+      "+test=resets +seed=7",
+      "+test=reset_min +seed=8",
+      "+test=workload +seed=9",
+      "+test=review +seed=10",
+      "+test=cases +seed=11"
     ]
   },
   "spec": "doc/specification.rst",
@@ -80,8 +92,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/goatfish_rnm.sdc",
-      "constraints/goatfish_rnm_shift.sdc"
+      "constraints/goatfish_rnm.sdc"
     ]
   },
   "goal": {

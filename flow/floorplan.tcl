@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] setup.tcl]
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
-set site [[[ord::get_db] findMaster TAPCELL_ASAP7_75t_R] getSite]
+set site [[[ord::get_db] findMaster TAPCELL_ASAP7_75t_L] getSite]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 set site_width [expr {[$site getWidth] / double($dbu)}]
 
@@ -242,7 +242,7 @@ odb::dbBlockage_create $block $q_dbu $q_dbu $side_dbu $side_dbu
 
 # Taps every 54 um in a row, offset by half in the next, so that no cell is more than 27 um from a
 # tap in its own row (the rule is 30 um); every row piece beside a macro ends in taps.
-set tap TAPCELL_ASAP7_75t_R
+set tap TAPCELL_ASAP7_75t_L
 tapcell -distance 27 -tapcell_master $tap -endcap_master $tap -halo_width_x $halo -halo_width_y $halo
 
 # swap in the scan flops

@@ -6,5 +6,9 @@ foreach lef [concat $::env(CELL_LEFS) $::env(TAP_LEF) $::env(MACRO_LEFS)] {
 }
 read_def $::env(PICTURE_DEF)
 
-save_image -width 1600 $::env(PICTURE)
+set width 1600
+if {[info exists ::env(PICTURE_WIDTH)]} {
+    set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width $::env(PICTURE)
 puts "picture: wrote $::env(PICTURE)"

@@ -4,15 +4,18 @@ set design $::env(TOP)
 set build_dir $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
 
-# corners
-define_corners SS TT FF
-foreach corner {SS TT FF} {
+# Load every corner unless the stage names its own.
+if {![info exists corners]} {
+    set corners {SS TT FF}
+}
+define_corners {*}$corners
+foreach corner $corners {
     foreach lib [concat $::env(${corner}_LIBS) $::env(MACRO_LIBS)] {
         read_liberty -corner $corner $lib
     }
 }
 
-# design, from the netlist or from the previous stage
+# design, from the netlist, from the previous stage or from a routed DEF
 if {[string match *.odb $design_input]} {
     read_db $design_input
 } else {
@@ -20,8 +23,12 @@ if {[string match *.odb $design_input]} {
     foreach lef [concat $::env(CELL_LEFS) $::env(TAP_LEF) $::env(MACRO_LEFS)] {
         read_lef $lef
     }
-    read_verilog $design_input
-    link_design $design
+    if {[string match *.def $design_input]} {
+        read_def $design_input
+    } else {
+        read_verilog $design_input
+        link_design $design
+    }
 }
 puts "setup: $design from $design_input"
 
@@ -36,7 +43,7 @@ source $::env(TECH7_DIR)/setRC.tcl
 proc set_layers {} {
     set_routing_layers -signal M2-M7 -clock M4-M7
 }
-if {[string match *.odb $design_input]} {
+if {![string match *.v $design_input]} {
     set_layers
 }
 

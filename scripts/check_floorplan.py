@@ -153,9 +153,12 @@ def tokens_of(text):
 
 
 def read_def(path, lef):
+    return read_def_text(open(path).read(), lef)
+
+
+def read_def_text(text, lef):
     design = Def()
     design.lef_layers = lef.layers
-    text = open(path).read()
     header = text.split("\nCOMPONENTS", 1)[0]
     for statement in header.split(";"):
         words = tokens_of(statement)

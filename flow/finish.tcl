@@ -1,0 +1,50 @@
+# Routed database
+
+set corners {SS FF}
+set design_input $::env(ROUTE_DIR)/routed.def
+source [file join [file dirname [info script]] setup.tcl]
+
+set block [ord::get_db_block]
+
+# tie every cell to the supplies again
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+check_placement -verbose
+
+# count the router's markers
+set markers 0
+set report [open $::env(ROUTE_DIR)/drc.rpt]
+while {[gets $report line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+        incr markers
+    }
+}
+close $report
+puts "finish: $markers markers left by the detailed router"
+
+# Write the database and the DEF before extraction, which drops the router's patches.
+write_stage $::env(STAGE)
+
+# time on the extracted wires
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $::env(TECH7_DIR)/rcx_patterns.rules
+set spef $build_dir/$::env(STAGE)/$design.spef
+write_spef $spef
+read_spef $spef
+foreach corner $corners {
+    puts [format "finish: %s setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" $corner \
+        [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+        [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+}
+report_clock_skew
+report_wire_length -summary -detailed_route
+set reports $build_dir/$::env(STAGE)
+report_checks -path_delay max -corner SS -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 \
+    -format end > $reports/setup_violators.rpt
+report_checks -path_delay min -corner FF -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 \
+    -format end > $reports/hold_violators.rpt
+report_checks -path_delay max -corner SS -fields {slew cap fanout} > $reports/worst_path.rpt
+report_failing_paths -format tsv -max_count 200 -file $reports/failing_paths.tsv

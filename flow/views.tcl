@@ -1,0 +1,23 @@
+# Timing view of one corner
+
+set corners [list $::env(VIEW_CORNER)]
+set design_input $::env(BUILD_DIR)/$::env(VIEWS_FROM)/$::env(TOP).odb
+source [file join [file dirname [info script]] setup.tcl]
+
+set corner [lindex $corners 0]
+set views $build_dir/views
+file mkdir $views
+
+# time against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# extract the routed wires for this corner alone
+extract_parasitics -ext_model_file $::env(TECH7_DIR)/rcx_patterns.rules
+write_spef $views/${design}_$corner.spef
+read_spef -corner $corner $views/${design}_$corner.spef
+
+# write the block as one Liberty cell
+write_timing_model -corner $corner -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+puts "views: wrote $views/${design}_$corner.lib and .spef"

@@ -1,0 +1,35 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. Figures are at SS unless a column says otherwise. A dash means that the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2, cells + macros)
+   * - ``synth-slots``
+     - 2e5e077
+     - synthesis, SLOTS 5 to 8
+     - -92 (estimate at 7)
+     - -
+     - -
+     - -
+     - -
+     - 11,092 + 7,960 at 7
+   * - ``place-s7``
+     - ebd19b2
+     - detailed placement
+     - -135.9
+     - -34.4
+     - -
+     - -
+     - -
+     - 13,570 + 7,960

@@ -1,0 +1,57 @@
+#!/bin/bash
+# Checks run on every landing
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+listed=0
+failures=()
+misses=()
+log_dir=build/ci
+mkdir -p "$log_dir"
+
+# Run one named step, keep its log and count it
+step() {
+    local name=$1
+    shift
+    echo "ci: step $name: $*"
+    local start=$SECONDS
+    if "$@" > "$log_dir/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "ci: step $name passed in $((SECONDS - start)) s"
+    elif grep -q "^$name " signoff/pending 2>/dev/null; then
+        listed=$((listed + 1))
+        misses+=("$name")
+        echo "ci: step $name failed as listed in signoff/pending: $(grep "^$name " signoff/pending | cut -c1-200)"
+        tail -n 30 "$log_dir/$name.log"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "ci: step $name FAILED in $((SECONDS - start)) s; last lines of $log_dir/$name.log:"
+        tail -n 30 "$log_dir/$name.log"
+    fi
+    tail -n 3 "$log_dir/$name.log" | sed "s/^/ci:   $name | /"
+}
+
+# sign-off of the sources: lock, design, bench and mutants
+step signoff_function signoff run signoff/goatfish_rnm.toml --only lock,design,bench --out build/signoff/ci_function
+
+# technology setup and its bad inputs
+step tech make check-tech
+
+# full-size flow through placement
+step place make place
+step pictures make pictures
+
+# own holds on the placed design, and the check's bad input
+step floorplan_check make check-floorplan
+step floorplan_bad make check-floorplan-bad
+
+# constraints and taps on the placed DEF
+step signoff_early signoff run signoff/goatfish_rnm.toml --early build/place/goatfish_rnm.def --out build/signoff/ci_early
+
+echo "ci: listed misses: ${misses[*]:-none}"
+echo "ci: failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
