@@ -24,12 +24,12 @@ step() {
         listed=$((listed + 1))
         misses+=("$name")
         echo "ci: step $name failed as listed in signoff/pending: $(grep "^$name " signoff/pending | cut -c1-200)"
-        tail -n 30 "$log_dir/$name.log"
+        tail -n 30 "$log_dir/$name.log" | sed "s/^/ci:   | /"
     else
         failed=$((failed + 1))
         failures+=("$name")
         echo "ci: step $name FAILED in $((SECONDS - start)) s; last lines of $log_dir/$name.log:"
-        tail -n 30 "$log_dir/$name.log"
+        tail -n 30 "$log_dir/$name.log" | sed "s/^/ci:   | /"
     fi
     tail -n 3 "$log_dir/$name.log" | sed "s/^/ci:   $name | /"
 }
