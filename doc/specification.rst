@@ -173,15 +173,15 @@ Checkpoint restore (``flush_ckpt_valid`` = 1), for a flush at point (g, k) with 
    * - Cycle after edge f
      - Action
    * - 1
-     - read snapshot c and record g, load T and T_R with T(c) from the flops, and start the free-list head re-read at T(c)
+     - read record g, load T_R with T(c) from the flops, and register T(c) and the kept slots of the allocation mask
    * - 2
-     - write the map once (for each entry the new mapping of the latest slot below k of record g that writes it, else the snapshot), and step T and T_R over the registers taken by slots 0 to k-1 (from the allocation mask in flops)
+     - read snapshot c, load T with T(c) and start the free-list head re-read at T(c), register the kept slots of record g for the map's write ports, and stage record g with destination valid cleared from slot k on (when k < ``SLOTS``)
    * - 3
-     - the head words are in place, record g is written back with destination valid cleared from slot k on (when k < ``SLOTS``), and the restore ends, with ``dec_ready`` high from the edge that ends this cycle
-   
-If the kept registers cross into the next head word, that bank's second word arrives one cycle later, before any group can reach F. After the restore Y = g, T_R = T, N = g+1 and the checkpoint count is c+1. The staging register of the squashed group that loaded R at edge f never writes its snapshot, and its record never counts, because Y has moved back past it.
+     - write the map once (for each entry the new mapping of the latest slot below k of record g that writes it, else the snapshot), step T and T_R over the registers taken by slots 0 to k-1, write record g back, and end the restore, with ``dec_ready`` high from the edge that ends this cycle
 
-Walk (``flush_ckpt_valid`` = 0): the history is walked from Y back to g, one record a cycle, starting one cycle after the flush is decided. The record of the group that loaded R at edge f is written to the SRAM in cycle 1 as usual, so the walk reads every record, the youngest included, from the SRAM. Every slot of the records after g, and the slots from k on of record g, are undone: the map entry of the slot's destination takes its old mapping, T_R drops by one for each undone slot that took a register, and a group that is undone whole gives back its checkpoint. When several undone slots of one record write the same register, the earliest slot's old mapping wins, so the walk drives the map write ports in reverse slot order. Records are walked from young to old, so across records the oldest undone mapping is the one that stays. When the walk reaches g, T = T_R, the head buffers are re-read, record g is written back as for a checkpoint restore, Y = g and N = g+1.
+The first head word is in place at edge f+3. If the kept registers cross into the next head word, that bank's second word arrives at edge f+4, before any group can reach F. After the restore Y = g, T_R = T, N = g+1 and the checkpoint count is c+1. The staging register of the squashed group that loaded R at edge f never writes its snapshot, and its record never counts, because Y has moved back past it.
+
+Walk (``flush_ckpt_valid`` = 0): the history is walked from Y back to g, one record a cycle, starting one cycle after the flush is decided. The record of the group that loaded R at edge f is written to the SRAM in cycle 1 as usual, so the walk reads every record, the youngest included, from the SRAM. Each record is decoded at the SRAM output into a register per slot (write enable, destination and old mapping) and undone two cycles after its read, and T_R drops in that cycle, so the map's write ports are driven only from flops. Every slot of the records after g, and the slots from k on of record g, are undone: the map entry of the slot's destination takes its old mapping, T_R drops by one for each undone slot that took a register, and a group that is undone whole gives back its checkpoint. When several undone slots of one record write the same register, the earliest slot's old mapping wins, so the walk drives the map write ports in reverse slot order. Records are walked from young to old, so across records the oldest undone mapping is the one that stays. Record g is written back in the cycle it is undone. In the next cycle T = T_R, the head buffers are re-read, Y = g and N = g+1.
 
 Every restore, of either kind, moves Y and T_R to the restored point, and the record staging register then holds the written-back record of g with nothing left to write. A second flush before any new group reaches R therefore walks only what lies between its point and the first one's. During a walk T and FREE_COUNT keep their values from before the flush until the walk ends.
 

@@ -60,6 +60,7 @@ module rnm_checkpoints
   logic [CKPT_W-1:0]     staged_ckpt;
   logic                  snapshot_write;
   logic [CKPT_W-1:0]     sram_address;
+  logic [CKPT_W-1:0]     snapshot_ckpt;
   logic [SLOTS-1:0]      kept_mask;
 
   // Release the oldest checkpoint when its group retires
@@ -130,10 +131,13 @@ module rnm_checkpoints
     end
   end
 
-  // Select the restore point: T of the checkpoint plus the registers of its
-  // kept slots
+  // Select T of the checkpoint for the point's T_R, and register the kept
+  // part of its allocation mask, whose count steps T a cycle later
   assign restore_base = ckpt_count[restore_ckpt];
-  assign kept_mask = ckpt_mask[restore_ckpt] & restore_keep_mask;
+
+  always_ff @(posedge clk) begin
+    kept_mask <= ckpt_mask[restore_ckpt] & restore_keep_mask;
+  end
 
   always_comb begin
     restore_offset = '0;
@@ -171,9 +175,15 @@ module rnm_checkpoints
   end
 
   // Write the staged snapshot in the next cycle, unless a flush squashes its
-  // group. A restore reads its snapshot in that same cycle.
+  // group. A restore reads its snapshot a cycle after the flush is decided,
+  // from the number of the cycle before, and never meets a staged write.
+  // Only the enables see the squash, to keep it off the address pins.
+  always_ff @(posedge clk) begin
+    snapshot_ckpt <= restore_ckpt;
+  end
+
   assign snapshot_write = staged_pending && !squash;
-  assign sram_address = snapshot_write ? staged_ckpt : restore_ckpt;
+  assign sram_address = staged_pending ? staged_ckpt : snapshot_ckpt;
 
   for (genvar macro = 0; macro < MACROS; macro++) begin : g_sram
     rnm_sram_1p_128x64 u_sram (
@@ -190,6 +200,7 @@ module rnm_checkpoints
   assert property (@(posedge clk) disable iff (!rst_n) !(snapshot_read && snapshot_write));
   assert property (@(posedge clk) disable iff (!rst_n) taken_f <= (CKPT_W+1)'(CKPTS) && taken_r <= (CKPT_W+1)'(CKPTS));
   assert property (@(posedge clk) disable iff (!rst_n) alloc_fire && alloc_ckpt |-> ckpt_available);
-  assert property (@(posedge clk) disable iff (!rst_n) !(entry_pending && snapshot_read && entry_index == restore_ckpt));
+  assert property (@(posedge clk) disable iff (!rst_n) !(snapshot_read && staged_pending));
+  assert property (@(posedge clk) disable iff (!rst_n) !(entry_pending && point_load_checkpoint && entry_index == restore_ckpt));
 
 endmodule

@@ -142,7 +142,7 @@ module rnm_history
 
   // Keep T as of the youngest group at R. A walk takes back the registers of
   // the slots that it undoes, and a checkpoint restore steps over its kept
-  // slots a cycle after loading T of the checkpoint.
+  // slots two cycles after loading T of the checkpoint.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count_r <= '0;

@@ -63,15 +63,14 @@ module rnm_recovery
   output logic                         restore_reverse
 );
 
-  // A checkpoint restore starts in the cycle that accepts its flush and goes
-  // on through SECOND and THIRD. A walk reads its first record in WALK_FIRST,
-  // undoes one record a cycle in WALK, reloads the heads in RELOAD and then
-  // ends through SECOND and THIRD in the same way.
+  // A checkpoint restore is decided in the cycle that accepts its flush and
+  // goes on through SECOND and THIRD. A walk reads its first record in
+  // WALK_FIRST, reads and undoes one record a cycle in WALK, each two cycles
+  // after its read, and then ends through SECOND and THIRD in the same way.
   typedef enum logic [2:0] {
     IDLE,
     WALK_FIRST,
     WALK,
-    RELOAD,
     SECOND,
     THIRD
   } phase_t;
@@ -99,16 +98,26 @@ module rnm_recovery
   logic                  take_new;
   logic                  take_wait;
   logic                  walk_first;
-  logic                  undo_valid;
-  logic [GROUP_W-1:0]    undo_group;
-  logic                  undo_target;
-  logic                  reached;
   logic                  walk_read;
   logic [GROUP_W-1:0]    walk_read_group;
-  logic                  map_load;
-  logic                  reload;
-  logic [SLOTS-1:0]      walk_write;
+  logic                  read_target;
+  logic [GROUP_W-1:0]    read_next;
+  logic                  reading;
+  logic                  walk_fetch;
+  logic                  fetch_target;
+  logic                  fetch_checkpoint;
+  logic                  undo_valid;
+  logic                  undo_target;
+  logic                  reached;
+  logic [SLOTS-1:0]      port_write;
+  logic [SLOTS*ARCH_W-1:0] port_arch;
+  logic [SLOTS*TAG_W-1:0] port_tag;
   logic [3:0]            undo_registers;
+  logic [SLOTS-1:0]      port_write_q;
+  logic [SLOTS*ARCH_W-1:0] port_arch_q;
+  logic [SLOTS*TAG_W-1:0] port_tag_q;
+  logic                  give_back_q;
+  logic [ALLOC_W-1:0]    checkpoint_base_q;
 
   // Order two points by age from the oldest group in flight, then by keep.
   // Three compares stand in for the two subtractions: group a is the older
@@ -175,71 +184,102 @@ module rnm_recovery
   assign start_checkpoint = accept && flush_ckpt_valid_q;
   assign accept_walk = accept && !flush_ckpt_valid_q;
 
-  // Walk one record a cycle from the youngest group back to the point, each
-  // record a cycle after its read. The walk starts a cycle after the flush
-  // is decided, so the staged record of the youngest group has been written
-  // by then. A checkpoint restore that starts in the same cycle takes
-  // priority in every unit and overwrites the whole map next cycle, so the
-  // walk's own writes in that cycle need no cancel.
+  // Read one record a cycle from the youngest group back to the point. The
+  // walk starts a cycle after the flush is decided, so the staged record of
+  // the youngest group has been written by then.
   assign walk_first = phase == WALK_FIRST;
-  assign undo_valid = phase == WALK;
-  assign undo_target = undo_group == run_group;
-  assign reached = undo_valid && undo_target;
-  assign walk_read = walk_first || (undo_valid && !undo_target);
-  assign walk_read_group = walk_first ? youngest_group : undo_group - GROUP_W'(1);
+  assign walk_read = walk_first || (phase == WALK && reading);
+  assign walk_read_group = walk_first ? youngest_group : read_next;
+  assign read_target = walk_read_group == run_group;
 
   always_ff @(posedge clk) begin
     if (walk_read) begin
-      undo_group <= walk_read_group;
+      read_next <= walk_read_group - GROUP_W'(1);
     end
   end
 
-  // Undo every slot of a younger record and the slots from keep on of the
-  // point's own record, the earliest slot winning
+  // Follow each read through the SRAM output and the record register. A
+  // checkpoint restore that starts drops the records still on their way.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reading <= 1'b0;
+      walk_fetch <= 1'b0;
+      undo_valid <= 1'b0;
+    end else begin
+      reading <= walk_read && !read_target && !start_checkpoint;
+      walk_fetch <= walk_read && !start_checkpoint;
+      undo_valid <= walk_fetch && !start_checkpoint;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fetch_target <= read_target;
+    undo_target <= fetch_target;
+  end
+
+  // Decode the record at the SRAM output. A walk undoes every slot of a
+  // younger record and the slots from keep on of the point's own record, with
+  // their old mappings. A checkpoint restore writes the kept slots of the
+  // point's record, with their new mappings.
+  assign fetch_checkpoint = phase == SECOND && run_checkpoint;
+
   always_comb begin
     logic [TAG_W-1:0] new_tag;
-    walk_write = '0;
+    logic             kept;
     undo_registers = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
       new_tag = slot_new_tag(record_read_data, slot);
-      walk_write[slot] = slot_dst_valid(record_read_data, slot) && (!undo_target || 4'(slot) >= run_keep);
-      undo_registers = undo_registers + 4'(undo_valid && walk_write[slot] && !new_tag[TAG_W-1] && new_tag[TAG_W-2:1] >= PREG_W'(FIRST_POOL_REG));
+      kept = 4'(slot) < run_keep;
+      port_write[slot] = slot_dst_valid(record_read_data, slot) && (fetch_checkpoint ? kept : walk_fetch && (!fetch_target || !kept));
+      port_arch[slot*ARCH_W +: ARCH_W] = slot_dst_arch(record_read_data, slot);
+      port_tag[slot*TAG_W +: TAG_W] = fetch_checkpoint ? new_tag : slot_old_tag(record_read_data, slot);
+      undo_registers = undo_registers + 4'(walk_fetch && port_write[slot] && !new_tag[TAG_W-1] && new_tag[TAG_W-2:1] >= PREG_W'(FIRST_POOL_REG));
     end
   end
 
-  // Take the undone registers off T_R a cycle later, to keep the record read,
-  // the count and the subtraction out of one cycle. The reload after the
-  // walk subtracts the count of the last record itself, and a checkpoint
-  // restore that abandons the walk drops the count.
+  // Register the decoded record before the map's write ports, which the
+  // SRAM output cannot reach in the same cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      port_write_q <= '0;
+      walk_undo_registers <= '0;
+    end else if (start_checkpoint) begin
+      port_write_q <= '0;
       walk_undo_registers <= '0;
     end else begin
-      walk_undo_registers <= start_checkpoint ? 4'd0 : undo_registers;
+      port_write_q <= port_write;
+      walk_undo_registers <= undo_registers;
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (walk_fetch || fetch_checkpoint) begin
+      port_arch_q <= port_arch;
+      port_tag_q <= port_tag;
+      give_back_q <= record_read_data[RECORD_W-1];
+    end
+  end
+
+  // Undo one record a cycle, two cycles after its read, and give back the
+  // checkpoint of a group that is undone whole
+  assign reached = undo_valid && undo_target;
   assign walk_undo_whole = undo_valid && !undo_target;
-  assign walk_give_back = walk_undo_whole && record_read_data[RECORD_W-1];
+  assign walk_give_back = walk_undo_whole && give_back_q;
 
-  // Load the map in cycle 2 of a checkpoint restore: the snapshot, overwritten
-  // by the kept slots of the point's record, the latest slot winning
-  assign map_load = phase == SECOND && run_checkpoint;
-  assign restore_load = map_load;
-  assign restore_snapshot = snapshot_data;
+  // Drive the map's write ports from the record register. In a walk the
+  // earliest slot wins, and in cycle 3 of a checkpoint restore the latest
+  // kept slot wins over the snapshot.
+  assign restore_write = port_write_q;
+  assign restore_arch = port_arch_q;
+  assign restore_tag = port_tag_q;
   assign restore_reverse = !run_checkpoint;
+  assign restore_load = phase == THIRD && run_checkpoint;
+  assign restore_snapshot = snapshot_data;
 
-  always_comb begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      restore_write[slot] = map_load ? slot_dst_valid(record_read_data, slot) && 4'(slot) < run_keep : undo_valid && walk_write[slot];
-      restore_arch[slot*ARCH_W +: ARCH_W] = slot_dst_arch(record_read_data, slot);
-      restore_tag[slot*TAG_W +: TAG_W] = run_checkpoint ? slot_new_tag(record_read_data, slot) : slot_old_tag(record_read_data, slot);
-    end
-  end
-
-  // Stage the point's record for its write-back, with destination valid
-  // cleared from keep on, so that a later walk does not undo those slots twice
-  assign record_restore_load = (map_load || reached) && !start_checkpoint;
+  // Stage the point's record for its write-back from the SRAM output, with
+  // destination valid cleared from keep on, so that a later walk does not
+  // undo those slots twice
+  assign record_restore_load = (fetch_checkpoint || (walk_fetch && fetch_target)) && !start_checkpoint;
 
   always_comb begin
     record_restore_data = record_read_data;
@@ -250,12 +290,10 @@ module rnm_recovery
     end
   end
 
-  // Read the snapshot and the record, and move the pointers, in cycle 1 of a
-  // checkpoint restore. The snapshot is read for every flush that names a
-  // checkpoint, accepted or not, to keep the decision off the twelve macros.
-  // Only cycle 2 of a restore uses the read data, and it always follows the
-  // read of its own cycle 1.
-  assign snapshot_read = squash && flush_ckpt_valid_q;
+  // Read the record and move the pointers in cycle 1 of a checkpoint
+  // restore, and read the snapshot in cycle 2, when the decision comes from
+  // a register. The checkpoints unit keeps the snapshot's number for that.
+  assign snapshot_read = fetch_checkpoint;
   assign restore_ckpt = flush_ckpt_q;
 
   always_comb begin
@@ -271,21 +309,25 @@ module rnm_recovery
   assign point_load_walk = reached;
   assign checkpoint_group = flush_group_q;
   assign point_group = run_group;
-
-  // Restore T and re-read the heads, in cycle 1 of a checkpoint restore or
-  // after the walk. A checkpoint restore loads T of the checkpoint and steps
-  // over the registers of the kept slots in cycle 2, to keep the checkpoint
-  // select, the count and the sum out of one cycle.
-  assign reload = phase == RELOAD;
-  assign alloc_restore = start_checkpoint || reload;
-  assign alloc_restore_count = start_checkpoint ? checkpoint_base : alloc_count_r - ALLOC_W'(walk_undo_registers);
   assign point_alloc_count = checkpoint_base;
+
+  // Restore T and re-read the heads in cycle 2, from T of the checkpoint or
+  // from T_R after a walk. A checkpoint restore steps over the registers of
+  // its kept slots in cycle 3.
+  always_ff @(posedge clk) begin
+    if (start_checkpoint) begin
+      checkpoint_base_q <= checkpoint_base;
+    end
+  end
+
+  assign alloc_restore = phase == SECOND;
+  assign alloc_restore_count = run_checkpoint ? checkpoint_base_q : alloc_count_r;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       restore_step <= '0;
     end else begin
-      restore_step <= start_checkpoint ? checkpoint_offset : 4'd0;
+      restore_step <= (fetch_checkpoint && !start_checkpoint) ? checkpoint_offset : 4'd0;
     end
   end
 
@@ -298,8 +340,7 @@ module rnm_recovery
       case (phase)
         IDLE:       phase_next = accept_walk ? WALK_FIRST : IDLE;
         WALK_FIRST: phase_next = WALK;
-        WALK:       phase_next = reached ? RELOAD : WALK;
-        RELOAD:     phase_next = SECOND;
+        WALK:       phase_next = reached ? SECOND : WALK;
         SECOND:     phase_next = THIRD;
         default:    phase_next = (wait_valid || accept_walk) ? WALK_FIRST : IDLE;
       endcase
@@ -372,7 +413,7 @@ module rnm_recovery
   assign recovering = busy || squash;
 
   // Check that the walk stays between its point and the youngest group
-  assert property (@(posedge clk) disable iff (!rst_n) undo_valid |-> GROUP_W'(undo_group - run_group) <= GROUP_W'(youngest_group - run_group));
+  assert property (@(posedge clk) disable iff (!rst_n) walk_read |-> GROUP_W'(walk_read_group - run_group) <= GROUP_W'(youngest_group - run_group));
   assert property (@(posedge clk) disable iff (!rst_n) squash |-> !block_ready);
   assert property (@(posedge clk) disable iff (!rst_n) wait_valid |-> busy);
 
