@@ -51,8 +51,8 @@ def decode_word(slots):
         for source in range(SOURCES):
             src_valid |= slot.src_valid[source] << (3 * index + source)
             src |= slot.src[source] << (6 * (3 * index + source))
-    return pack([(slot_valid, 8), (op, 40), (src_valid, 24), (src, 144), (dst_valid, 8),
-                 (dst, 48), (imm, 512), (ctrl, 192)])
+    return pack([(slot_valid, SLOTS), (op, 5 * SLOTS), (src_valid, 3 * SLOTS), (src, 18 * SLOTS),
+                 (dst_valid, SLOTS), (dst, 6 * SLOTS), (imm, 64 * SLOTS), (ctrl, 24 * SLOTS)])
 
 
 def dispatch_word(dispatch):
@@ -69,9 +69,9 @@ def dispatch_word(dispatch):
         fields["folded"] |= result.folded << index
         for source in range(SOURCES):
             fields["src_tag"] |= result.src_tag[source] << (12 * (3 * index + source))
-    return pack([(fields["slot_valid"], 8), (fields["src_tag"], 288), (fields["dst_valid"], 8),
-                 (fields["dst_tag"], 96), (fields["old_tag"], 96), (fields["old_free"], 8),
-                 (fields["folded"], 8), (fields["imm"], 512), (fields["ctrl"], 192),
+    return pack([(fields["slot_valid"], SLOTS), (fields["src_tag"], 36 * SLOTS), (fields["dst_valid"], SLOTS),
+                 (fields["dst_tag"], 12 * SLOTS), (fields["old_tag"], 12 * SLOTS), (fields["old_free"], SLOTS),
+                 (fields["folded"], SLOTS), (fields["imm"], 64 * SLOTS), (fields["ctrl"], 24 * SLOTS),
                  (dispatch.group, 8), (dispatch.ckpt_valid, 1), (dispatch.ckpt, 7)])
 
 
@@ -100,8 +100,10 @@ def empty_slot(rng=None):
     return slot
 
 
+# directed groups are written for eight slots, and the block may have fewer
 def fill(slots, rng=None):
-    return list(slots) + [empty_slot(rng) for _ in range(SLOTS - len(slots))]
+    slots = list(slots)[:SLOTS]
+    return slots + [empty_slot(rng) for _ in range(SLOTS - len(slots))]
 
 
 class Case:
@@ -144,7 +146,7 @@ class Case:
         retired = retire and len(self.model.history) > 0
         if retired:
             self.pending_frees += self.model.retire()
-        payload = pack([(int(retired), 1), (free_reg, 80), (free_valid, 8)])
+        payload = pack([(int(retired), 1), (free_reg, 10 * SLOTS), (free_valid, SLOTS)])
         self.stimulus.append(record(KIND_COMMIT, payload))
 
     def flush(self, group, keep, use_ckpt):
@@ -162,7 +164,7 @@ class Case:
         target = history[position]
         keep = self.rng.randint(0, target.kept)
         if keep == SLOTS and self.rng.random() < 0.5:
-            keep = self.rng.randint(9, 15)
+            keep = self.rng.randint(SLOTS + 1, 15)
         self.flush(target.dispatch.group, keep, self.rng.random() < 0.6)
 
     def write(self, address, data, size=2):

@@ -3,7 +3,7 @@
 from collections import deque
 from dataclasses import dataclass, field
 
-SLOTS = 8
+SLOTS = 7
 SOURCES = 3
 ARCH_REGS = 64
 CONST_ENTRIES = 16

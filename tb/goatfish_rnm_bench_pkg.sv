@@ -90,8 +90,8 @@ package goatfish_rnm_bench_pkg;
     free_t free_queue [$];
 
     typedef struct {
-      logic [7:0] valid;
-      logic [79:0] registers;
+      logic [SLOTS-1:0] valid;
+      logic [10*SLOTS-1:0] registers;
       bit retire;
     } commit_t;
     commit_t commit_queue [$];
@@ -321,7 +321,7 @@ package goatfish_rnm_bench_pkg;
           logic [1279:0] word = case_expect[case_expect_index];
           if (word[1279:1272] !== 8'(KIND_DISPATCH))
             fail($sformatf("case expects no group %0d", case_expect_index));
-          if (!same_group(dispatch_group_t'(word[1231:0]), seen, "case file"))
+          if (!same_group(dispatch_group_t'(word[$bits(dispatch_group_t)-1:0]), seen, "case file"))
             fail($sformatf("group %0d differs from the case file", case_expect_index));
           case_expect_index++;
         end
@@ -416,14 +416,15 @@ package goatfish_rnm_bench_pkg;
 
     function automatic void observe_flush();
       int position = board.find(bus.flush_group);
-      int keep = bus.flush_keep > 4'd8 ? 8 : int'(bus.flush_keep);
+      int keep = bus.flush_keep > 4'(SLOTS) ? SLOTS : int'(bus.flush_keep);
       bit accept;
       keep_seen[bus.flush_keep]++;
       if (!restore_running) begin
         if (position < 0 || !board.history[position].taken)
           fail($sformatf("bench flushed group %0d, which is not in flight", bus.flush_group));
         if (keep > board.history[position].kept)
-          fail("bench flushed a point that an earlier restore removed");
+          fail($sformatf("bench flushed (%0d, %0d), but a restore left only %0d slots of that group", bus.flush_group,
+                         keep, board.history[position].kept));
         accept = 1;
       end
       else if (position < 0)
@@ -521,18 +522,14 @@ package goatfish_rnm_bench_pkg;
         keep = core_random.range(0, target.kept);
       end
       else begin
-        // A younger point is legal only while the restore surely runs, which is the
-        // cycle after the flush edge; later the restore may end before this flush lands.
+        // A younger point in the restored group is legal only while the restore surely
+        // runs, which is the cycle after the flush edge; later it may end before this lands.
         bit early = cycle == restore_start;
         int choice = core_random.below(3);
         int point = board.find(board.group_next - 8'd1);
         if (point < 0 || (retire_now && point == 0))
           return 0;
-        if (choice == 0 && early && episode_squashed.size() > 0) begin
-          target = episode_squashed[core_random.below(episode_squashed.size())];
-          keep = core_random.range(0, SLOTS);
-        end
-        else if (choice == 1 || episode_keep == 0 && point == 0) begin
+        if (choice < 2 || episode_keep == 0 && point == 0) begin
           target = board.history[point];
           keep = early ? core_random.range(episode_keep, SLOTS) : episode_keep;
         end
@@ -547,9 +544,10 @@ package goatfish_rnm_bench_pkg;
         end
       end
       if (keep == SLOTS && core_random.chance(40))
-        keep = core_random.range(9, 15);
+        keep = core_random.range(SLOTS + 1, 15);
       request.group = target.predicted.group;
       request.keep = 4'(keep);
+      if (trace) $display("  DEBUG pick %0d: group %0d serial %0d kept %0d keep %0d running %0b", cycle, target.predicted.group, target.serial, target.kept, keep, restore_running);
       if (target.predicted.ckpt_valid && core_random.chance(flush_ckpt_pct)) begin
         request.ckpt_valid = 1;
         request.ckpt = target.predicted.ckpt;
@@ -570,8 +568,8 @@ package goatfish_rnm_bench_pkg;
 
     function automatic void drive_core();
       bit retire_now = 0;
-      logic [7:0] free_valid = '0;
-      logic [79:0] free_registers = '0;
+      logic [SLOTS-1:0] free_valid = '0;
+      logic [10*SLOTS-1:0] free_registers = '0;
       flush_request_t request;
       bit flush_now = 0;
 
@@ -1033,11 +1031,16 @@ package goatfish_rnm_bench_pkg;
       end
     endtask
 
+    // until every queued flush has been sent and its restore has ended
     task automatic wait_restore_end();
       longint unsigned start = cycle;
-      @(posedge bus.core_clk);
-      while (restore_running || flush_queue.size() > 0) begin
+      int quiet_edges = 0;
+      while (quiet_edges < 2) begin
         @(posedge bus.core_clk);
+        if (restore_running || flush_queue.size() > 0 || bus.flush_valid)
+          quiet_edges = 0;
+        else
+          quiet_edges++;
         if (cycle > start + 2000)
           fail("restore did not end");
       end
@@ -1059,14 +1062,14 @@ package goatfish_rnm_bench_pkg;
       flush_queue.push_back(request);
     endtask
 
-    // three groups that read every architectural register
+    // groups that read every architectural register
     task automatic probe_map();
       decode_directed = 1;
-        for (int part = 0; part < 3; part++) begin
+      for (int base = 0; base < ARCH_REGS; base += SOURCES * SLOTS) begin
         decode_group_t group = '0;
         for (int slot = 0; slot < SLOTS; slot++) begin
-          int base = 24 * part + 3 * slot;
-          group = with_slot(group, slot, OP_OTHER, -1, base % 64, (base + 1) % 64, (base + 2) % 64, 64'(base));
+          int first = base + SOURCES * slot;
+          group = with_slot(group, slot, OP_OTHER, -1, first % 64, (first + 1) % 64, (first + 2) % 64, 64'(first));
         end
         directed_groups.push_back(group);
       end
@@ -1179,7 +1182,8 @@ package goatfish_rnm_bench_pkg;
       group = with_slot(group, 4, OP_MOVI, 5, -1, -1, -1, 64'd512);
       group = with_slot(group, 5, OP_MOVI, 6, -1, -1, -1, -64'd513);
       group = with_slot(group, 6, OP_MOVI, 7, -1, -1, -1, 64'd1000);
-      group = with_slot(group, 7, OP_MOVI, 8, -1, -1, -1, wide_constant);
+      if (SLOTS > 7)
+        group = with_slot(group, 7, OP_MOVI, 8, -1, -1, -1, wide_constant);
       directed_groups.push_back(group);
 
       // zeroing idioms and look-alikes
@@ -1191,7 +1195,8 @@ package goatfish_rnm_bench_pkg;
       group = with_slot(group, 4, OP_ADD, 13, 5, 5, -1, 64'd0);
       group = with_slot(group, 5, OP_AND, 14, 6, 6, -1, 64'd0);
       group = with_slot(group, 6, OP_SUB, 15, -1, 15, 15, 64'd0);
-      group = with_slot(group, 7, OP_XOR, 16, 16, 16, -1, 64'd9);
+      if (SLOTS > 7)
+        group = with_slot(group, 7, OP_XOR, 16, 16, 16, -1, 64'd9);
       directed_groups.push_back(group);
 
       // folding inside the group
@@ -1203,7 +1208,8 @@ package goatfish_rnm_bench_pkg;
       group = with_slot(group, 4, OP_ADDI, 5, 4, -1, -1, 64'd100);
       group = with_slot(group, 5, OP_MOVI, 6, -1, -1, -1, 64'd1000);
       group = with_slot(group, 6, OP_ADDI, 7, 6, -1, -1, -64'd1000);
-      group = with_slot(group, 7, OP_XOR, 8, 9, 9, -1, 64'd0);
+      if (SLOTS > 7)
+        group = with_slot(group, 7, OP_XOR, 8, 9, 9, -1, 64'd0);
       directed_groups.push_back(group);
 
       // sources from the map are not folded through
@@ -1215,7 +1221,8 @@ package goatfish_rnm_bench_pkg;
       group = with_slot(group, 4, OP_MOVI, 13, -1, -1, -1, -64'd512);
       group = with_slot(group, 5, OP_ADDI, 14, 13, -1, -1, -64'd1);
       group = with_slot(group, 6, OP_MOVI, 15, -1, -1, -1, 64'd511);
-      group = with_slot(group, 7, OP_ADDI, 15, 15, -1, -1, 64'd1);
+      if (SLOTS > 7)
+        group = with_slot(group, 7, OP_ADDI, 15, 15, -1, -1, 64'd1);
       directed_groups.push_back(group);
 
       // repeated destinations
@@ -1227,7 +1234,8 @@ package goatfish_rnm_bench_pkg;
       group = with_slot(group, 4, OP_MOVI, 20, -1, -1, -1, 64'd7);
       group = with_slot(group, 5, OP_ADDI, 22, 20, -1, -1, 64'h0000_0100_0000_0000);
       group = with_slot(group, 6, OP_BRANCH, -1, 20, 21, 22, 64'd0);
-      group = with_slot(group, 7, OP_ADDI, 20, 20, -1, -1, -64'd7);
+      if (SLOTS > 7)
+        group = with_slot(group, 7, OP_ADDI, 20, 20, -1, -1, -64'd7);
       directed_groups.push_back(group);
 
       // wide sums, and a fold of a fold
@@ -1239,7 +1247,8 @@ package goatfish_rnm_bench_pkg;
       group = with_slot(group, 4, OP_ADDI, 34, 33, -1, -1, 64'h8000_0000_0000_0000);
       group = with_slot(group, 5, OP_MOVI, 35, -1, -1, -1, -64'd513);
       group = with_slot(group, 6, OP_ADDI, 36, 35, -1, -1, 64'd2);
-      group = with_slot(group, 7, OP_ADDI, 37, 36, -1, -1, 64'd0);
+      if (SLOTS > 7)
+        group = with_slot(group, 7, OP_ADDI, 37, 36, -1, -1, 64'd0);
       directed_groups.push_back(group);
 
       // an empty group and an absent slot between writers
@@ -1343,7 +1352,7 @@ package goatfish_rnm_bench_pkg;
         flush_now(records[records.size() - 1].predicted.group, keep, 1, FLUSH_NOW, 0);
         flush_now(records[records.size() - 2].predicted.group, keep, 1, FLUSH_IN_RESTORE, 0);
         flush_now(records[records.size() - 1].predicted.group, 0, 1, FLUSH_IN_RESTORE, 1);
-        flush_now(records[records.size() - 3].predicted.group, 8 - keep % 9, 1, FLUSH_NOW, 0);
+        flush_now(records[records.size() - 3].predicted.group, SLOTS - keep % (SLOTS + 1), 1, FLUSH_NOW, 0);
         wait_restore_end();
         retire_enable = 1;
         decode_enable = 1;
@@ -2122,7 +2131,7 @@ package goatfish_rnm_bench_pkg;
           fail("bench error: no checkpoint for R9");
         set_traffic(MIX_RANDOM, 0, 100, 0);
         retire_enable = 0;
-        flush_now(number, distance % 9, 1, FLUSH_NOW, 0);
+        flush_now(number, distance % (SLOTS + 2), 1, FLUSH_NOW, 0);
         wait_restore_end();
         retire_enable = 1;
       end
@@ -2182,17 +2191,17 @@ package goatfish_rnm_bench_pkg;
           KIND_GROUP: begin
             while (directed_groups.size() > 3)
               @(posedge bus.core_clk);
-            directed_groups.push_back(decode_group_t'(word[975:0]));
+            directed_groups.push_back(decode_group_t'(word[$bits(decode_group_t)-1:0]));
           end
           KIND_COMMIT: begin
             longint unsigned start = cycle;
-            while (word[88] && !(board.history.size() > 0 && board.history[0].taken
+            while (word[11*SLOTS] && !(board.history.size() > 0 && board.history[0].taken
                                  && board.history[0].taken_cycle < cycle)) begin
               @(posedge bus.core_clk);
               if (cycle > start + 2000)
                 fail($sformatf("case %s record %0d: retire never became legal", name, index));
             end
-            commit_queue.push_back('{valid: word[7:0], registers: word[87:8], retire: word[88]});
+            commit_queue.push_back('{valid: word[SLOTS-1:0], registers: word[11*SLOTS-1:SLOTS], retire: word[11*SLOTS]});
             while (commit_queue.size() > 0)
               @(posedge bus.core_clk);
           end

@@ -41,26 +41,26 @@ package goatfish_rnm_tb_pkg;
   localparam logic [11:0] ADDR_CONST_CTRL = 12'h200;
 
   typedef struct packed {
-    logic [7:0]   slot_valid;
-    logic [39:0]  op;
-    logic [23:0]  src_valid;
-    logic [143:0] src;
-    logic [7:0]   dst_valid;
-    logic [47:0]  dst;
-    logic [511:0] imm;
-    logic [191:0] ctrl;
+    logic [SLOTS-1:0]        slot_valid;
+    logic [5*SLOTS-1:0]      op;
+    logic [3*SLOTS-1:0]      src_valid;
+    logic [18*SLOTS-1:0]     src;
+    logic [SLOTS-1:0]        dst_valid;
+    logic [6*SLOTS-1:0]      dst;
+    logic [64*SLOTS-1:0]     imm;
+    logic [24*SLOTS-1:0]     ctrl;
   } decode_group_t;
 
   typedef struct packed {
-    logic [7:0]   slot_valid;
-    logic [287:0] src_tag;
-    logic [7:0]   dst_valid;
-    logic [95:0]  dst_tag;
-    logic [95:0]  old_tag;
-    logic [7:0]   old_free;
-    logic [7:0]   folded;
-    logic [511:0] imm;
-    logic [191:0] ctrl;
+    logic [SLOTS-1:0]        slot_valid;
+    logic [36*SLOTS-1:0]     src_tag;
+    logic [SLOTS-1:0]        dst_valid;
+    logic [12*SLOTS-1:0]     dst_tag;
+    logic [12*SLOTS-1:0]     old_tag;
+    logic [SLOTS-1:0]        old_free;
+    logic [SLOTS-1:0]        folded;
+    logic [64*SLOTS-1:0]     imm;
+    logic [24*SLOTS-1:0]     ctrl;
     logic [7:0]   group;
     logic         ckpt_valid;
     logic [6:0]   ckpt;
