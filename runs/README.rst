@@ -33,3 +33,21 @@ Each run that decided something has a record in this folder. Figures are at SS u
      - -
      - -
      - 13,570 + 7,960
+   * - ``place-s7-recovery``
+     - c566082
+     - detailed placement
+     - -118.8
+     - -22.0
+     - -
+     - -
+     - -
+     - about 13,600 + 7,960
+   * - ``place-s7-recovery`` (pipeline change, not landed)
+     - work tree
+     - detailed placement
+     - -40.5
+     - -1.4
+     - -
+     - -
+     - -
+     - 14,784 + 7,960
