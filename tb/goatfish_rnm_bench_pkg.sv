@@ -40,6 +40,7 @@ package goatfish_rnm_bench_pkg;
     longint unsigned cycle_limit = 60000;
     string case_folder = "tests/cases";
     bit trace = 0;
+    bit trace_bus = 0;
 
     rename_scoreboard board = new();
     random_source core_random = new(1);
@@ -371,7 +372,8 @@ package goatfish_rnm_bench_pkg;
       if (bus.cmt_retire) begin
         group_record record;
         if (board.history.size() == 0 || !board.history[0].taken || board.history[0].taken_cycle >= cycle)
-          fail("retire of a group that dispatch had not taken");
+          fail($sformatf("retire with %0d groups in flight, the oldest %s", board.history.size(),
+                         board.history.size() == 0 ? "absent" : board.history[0].taken ? "taken in this cycle" : "not taken"));
         record = board.retire();
 
         // old registers of the kept slots go to commit
@@ -450,8 +452,12 @@ package goatfish_rnm_bench_pkg;
       foreach (pending[index])
         add_squashed_folds(pending[index].group);
       pending.delete();
+      // Every flush on the pins holds dec_ready low at the next edge, so an ignored
+      // one at the last edge of a checkpoint restore moves its end one edge later.
       if (!accept) begin
         flushes_ignored++;
+        if (deadline_active && restore_deadline < cycle + 2)
+          restore_deadline = cycle + 2;
         return;
       end
       if (!restore_running) begin
@@ -547,7 +553,6 @@ package goatfish_rnm_bench_pkg;
         keep = core_random.range(SLOTS + 1, 15);
       request.group = target.predicted.group;
       request.keep = 4'(keep);
-      if (trace) $display("  DEBUG pick %0d: group %0d serial %0d kept %0d keep %0d running %0b", cycle, target.predicted.group, target.serial, target.kept, keep, restore_running);
       if (target.predicted.ckpt_valid && core_random.chance(flush_ckpt_pct)) begin
         request.ckpt_valid = 1;
         request.ckpt = target.predicted.ckpt;
@@ -714,6 +719,10 @@ package goatfish_rnm_bench_pkg;
 
     function void fabric_edge();
       fabric_cycle++;
+      if (trace_bus)
+        $display("  bus %0d: hsel %0b htrans %0d haddr %03h hwrite %0b hsize %0d hwdata %08h | hreadyout %0b hresp %0b hrdata %08h",
+                 fabric_cycle, bus.ahb_hsel, bus.ahb_htrans, bus.ahb_haddr, bus.ahb_hwrite, bus.ahb_hsize, bus.ahb_hwdata,
+                 bus.ahb_hreadyout, bus.ahb_hresp, bus.ahb_hrdata);
       if (!bus.fabric_rst_n || !fabric_live) begin
         fabric_edges_since_assert++;
         if (bus.fabric_rst_n)
@@ -849,10 +858,13 @@ package goatfish_rnm_bench_pkg;
     task automatic access_error(bit write, logic [11:0] address, logic [2:0] size, string what);
       logic [31:0] value;
       int status;
+      string kind = "read";
+      if (write)
+        kind = "write";
       ahb_access(write, address, 32'(bus_random.next64()), size, value, status);
       if (status != AHB_ERROR)
-        fail($sformatf("%s: %s of %03h size %0d gave %s, expected ERROR", what, write ? "write" : "read",
-                       address, size, status_name(status)));
+        fail($sformatf("%s: %s of %03h size %0d gave %s, expected ERROR", what, kind, address, size,
+                       status_name(status)));
     endtask
 
     // idle as the registers see it
@@ -1710,9 +1722,9 @@ package goatfish_rnm_bench_pkg;
       logic [31:0] results [$];
       int statuses [$];
       fabric_reset(length_ns);
-      addresses.push_back(ADDR_IDIOM_EN);
+      addresses.push_back(ADDR_ECC_INJECT);
       ahb_burst(0, addresses, values, 3'd2, 1, results, statuses);
-      if (statuses[0] != AHB_OKAY || results[0] != {28'd0, shadow_idiom_en})
+      if (statuses[0] != AHB_OKAY || results[0] != {23'd0, shadow_ecc_inject})
         fail($sformatf("%s: first read after the fabric reset gave %s %08h", what, status_name(statuses[0]), results[0]));
     endtask
 
@@ -2174,7 +2186,7 @@ package goatfish_rnm_bench_pkg;
       for (int index = 0; index < 1024; index++)
         case_expect[index] = '0;
       $readmemh({case_folder, "/", name, ".stim.hex"}, case_stimulus);
-      $readmemh({case_folder, "/", name, ".predicted.hex"}, case_expect);
+      $readmemh({case_folder, "/", name, ".expect.hex"}, case_expect);
       if (case_stimulus[0][1279:1272] !== 8'(KIND_HEADER) || case_stimulus[0][31:0] !== CASE_MAGIC
           || case_expect[0][1279:1272] !== 8'(KIND_HEADER) || case_expect[0][31:0] !== CASE_MAGIC)
         fail($sformatf("case %s: files missing or unreadable in %s", name, case_folder));
@@ -2204,6 +2216,9 @@ package goatfish_rnm_bench_pkg;
             commit_queue.push_back('{valid: word[SLOTS-1:0], registers: word[11*SLOTS-1:SLOTS], retire: word[11*SLOTS]});
             while (commit_queue.size() > 0)
               @(posedge bus.core_clk);
+
+            // let the retire be seen before the next record looks at the oldest group
+            @(posedge bus.core_clk);
           end
           KIND_FLUSH: begin
             wait_quiet(0);
@@ -2275,6 +2290,7 @@ package goatfish_rnm_bench_pkg;
       void'($value$plusargs("seed=%d", seed));
       void'($value$plusargs("cases=%s", case_folder));
       trace = $test$plusargs("trace");
+      trace_bus = $test$plusargs("trace_bus");
       if ($value$plusargs("period_ns=%f", period_ns))
         core_half_ns = period_ns / 2.0;
       core_random = new(64'(seed) * 3 + 1);
