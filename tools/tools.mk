@@ -14,6 +14,5 @@ SIM = poppy sim --threads $(THREADS)
 # equivalence
 EQUIV = eqcheck --threads $(THREADS)
 
-# Detailed routing runs in OpenROAD, because laypnr's router left markers that sign-off's checker
-# counts (README.rst, Detailed routing).
-DROUTE = openroad -threads $(THREADS) -no_init -no_splash -exit
+# detailed routing, on the placement and guides that the route stage writes
+DROUTE = $(PNR)
