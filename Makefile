@@ -262,7 +262,7 @@ check-slvt: $(FINAL_DB)
 	python3 scripts/check_slvt.py $(FINAL_DEF) $(LAYOUT_LEFS:%=--lef %) 2>&1 | tee $(BUILD)/final/check_slvt.log
 
 check-clock: $(FINAL_DB)
-	CHECK_DEF=$(FINAL_DEF) CHECK_SDC=$(SDC_FILE) CHECK_OUT=$(BUILD)/final/check_clock \
+	CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(BUILD)/final/$(TOP).spef CHECK_SDC=$(SDC_FILE) \
 	    $(OPENROAD) scripts/check_clock.tcl 2>&1 | tee $(BUILD)/final/check_clock.log
 
 # Each bad case must fail, on exactly the rules that its .expected file lists.
@@ -286,8 +286,8 @@ check-slvt-bad:
 
 check-clock-bad:
 	mkdir -p $(BUILD)/check_bad
-	$(call expect_failures,clock_bad,CHECK_DEF=tests/cases/clock_bad.def CHECK_SDC=tests/cases/clock_bad.sdc \
-	    CHECK_OUT=$(BUILD)/check_bad/clock $(OPENROAD) scripts/check_clock.tcl)
+	$(call expect_failures,clock_bad,CHECK_DEF=tests/cases/clock_bad.def CHECK_SPEF= \
+	    CHECK_SDC=tests/cases/clock_bad.sdc $(OPENROAD) scripts/check_clock.tcl)
 
 # ---------------------------------------------------------------- housekeeping
 

@@ -17,11 +17,12 @@ proc report_stage {label} {
     }
 }
 
-# time the routed design on its extracted wires
+# time the routed design on its extracted wires. Faults that the router left, such as a short, only
+# warn, so that timing can still be read while markers remain.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $::env(TECH7_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(TECH7_DIR)/rcx_patterns.rules -allow_connection_faults
 write_spef $reports/before.spef
 read_spef $reports/before.spef
 report_stage "routed"

@@ -26,11 +26,12 @@ puts "finish: $markers markers left by the detailed router"
 # Write the database and the DEF before extraction, which drops the router's patches.
 write_stage $::env(STAGE)
 
-# time on the extracted wires
+# time on the extracted wires. Faults that the router left, such as a short, only
+# warn, so that timing can still be read while markers remain.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $::env(TECH7_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(TECH7_DIR)/rcx_patterns.rules -allow_connection_faults
 set spef $build_dir/$::env(STAGE)/$design.spef
 write_spef $spef
 read_spef $spef

@@ -36,7 +36,7 @@ if {[catch {
 set block [ord::get_db_block]
 puts "check_clock: read $layout: [llength [$block getInsts]] instances"
 
-# Extract the routed wires, or time on pin loads alone if there are none.
+# Read the extracted wires of a routed layout, or time on pin loads alone if it has no wires.
 set routed 0
 foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} {
@@ -45,12 +45,12 @@ foreach net [$block getNets] {
 }
 result "routed nets" [expr {$routed > 0}] "$routed nets have wires"
 if {$routed > 0} {
-    define_process_corner -ext_model_index 0 SS
-    extract_parasitics -ext_model_file $::env(TECH7_DIR)/rcx_patterns.rules
-    file mkdir $::env(CHECK_OUT)
-    set spef [file join $::env(CHECK_OUT) SS.spef]
-    write_spef $spef
-    read_spef $spef
+    set spef $::env(CHECK_SPEF)
+    if {$spef eq "" || ![file exists $spef] || [catch {read_spef $spef} error]} {
+        result "parasitics" 0 "no SPEF of the routed wires could be read ('$spef')"
+        finish
+    }
+    result "parasitics" 1 "read $spef"
 }
 
 # Time against the built tree, as every stage after it does.
