@@ -51,3 +51,12 @@ Each run that decided something has a record in this folder. Figures are at SS u
      - -
      - -
      - 14,784 + 7,960
+   * - ``route-first`` (earlier SLOTS 8 placement)
+     - work tree
+     - detailed route and ECO
+     - -200.7
+     - -92.6
+     - +6.6 (FF)
+     - 363 tracks
+     - 1,969 (router), 2,039 (checker)
+     - -
