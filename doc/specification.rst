@@ -42,19 +42,19 @@ Units
      - Contents
    * - decode buffer
      - ``rnm_decode_buffer``
-     - register D, two group entries, ``dec_ready`` flop
+     - register D, two group entries, the upper-bit sum check of every pair of immediates, ``dec_ready`` flop
    * - stage I
      - ``rnm_stage_i``
-     - idiom detector, constant compare, in-group dependence matrix, producer select, register I
+     - idiom detector, constant compare (match bits), in-group dependence matrix, producer select, fold check completed with the low ten bits, register I
    * - stage F
      - ``rnm_stage_f``
-     - one-level fold, fit check, allocation prefix and bank select, checkpoint and group number, register F
+     - inline fold value, constant index encode, allocation count and bank select, one-hot map-read selects, checkpoint and group number, register F
    * - map table
      - ``rnm_map_table``, ``rnm_map_entry``
      - 64 entries of 12 bits in flops, one clock gate per entry, one write port per slot and the restore load
    * - resolver
      - ``rnm_resolver``
-     - four map reads per slot with the in-group bypass, old mappings, the history record
+     - AND-OR of the map under the registered one-hot selects with the in-group bypass, old mappings, the history record
    * - dispatch buffer
      - ``rnm_dispatch_buffer``
      - register R, two group entries with pointer-selected outputs
@@ -89,23 +89,23 @@ A group moves through four registers. Each stage holds its group until the next 
      - Loaded with
      - Logic before it
    * - D
-     - the decode group (two entries)
-     - none; the data are written into a free entry in every cycle and ``dec_valid`` drives only the valid bits
+     - the decode group (two entries), with two bits per pair of immediates that tell whether bits 10 to 63 of their sum are all zeros or all ones
+     - the per-bit sum check; the data are written into a free entry in every cycle and ``dec_valid`` drives only the valid bits
    * - I
-     - idiom kind and value per slot, the constant match index, each source's and destination's producer slot, the known value of each add-immediate's source 0
-     - 64-bit compare of every immediate with 16 entries, 6-bit compares across slots, producer select
+     - idiom kind and value per slot, the 16 constant match bits, each source's and destination's producer slot, each add-immediate's fold fit and zero bits
+     - 64-bit compare of every immediate with 16 entries, 6-bit compares across slots, producer select, low ten bits of the fold sum
    * - F
-     - new mapping of each slot, checkpoint, group number, the register count
-     - 64-bit fold add and fit check, allocation prefix, bank select from the free-list heads
+     - new mapping of each slot, checkpoint, group number, the register count, a one-hot select for each of the map reads
+     - inline fold value, allocation count, bank select from the free-list heads, decode of the map-read selects
    * - R
      - the renamed group (two entries)
-     - four map reads per slot, in-group bypass, old mappings; the map table is written at the same edge
+     - AND-OR of the map table under the registered selects, in-group bypass, old mappings; the map table is written at the same edge
 
 Latency is three cycles from the edge that loads D to the edge that loads R, one less than the four allowed. At the edge that loads R the map table takes the group's new mappings from register F, the snapshot staging register takes the map table as it was before the group (for a group with a checkpoint), and the history staging register takes the group's record. Both staging registers write their SRAMs in the next cycle.
 
 Every map write comes from register F or from recovery, so the map's next state never depends on its own read in the same cycle. The loop is the map entry and its write multiplexer. The next group reads the map one cycle after this group wrote it and needs no bypass between groups. Folding uses only values that the detector knows in the group (zero, inline immediates and constant-table values). A source that comes from the map table, even as an inline tag, is never folded, so the fold needs no map read.
 
-Stage F stalls while the group needs a register from a bank whose head is not allocatable, while 256 groups are in flight, or while register F cannot move into R. To keep the stall off the fold adder, the bank check counts the slots that can need a register before the fold result is known (valid destinations that are not idioms by rules 1 to 3). This can stall a group one or more cycles longer than needed with a nearly empty pool, and never changes which registers are handed out.
+Stage F stalls while the group needs a register from a bank whose head is not allocatable, while 256 groups are in flight, or while register F cannot move into R. The fold check is finished in stages D and I, so stage F takes the fold result from flops, and the bank check and allocation count need no adder. A stall changes when a group is renamed, never which registers it is handed.
 
 ``dsp_ready`` steers only the read and write pointers of register R and the ``dec_ready`` flop. ``dsp_valid`` is register R's occupancy gated by the block's ready state, so it falls at the edge that registers a flush.
 
@@ -195,12 +195,12 @@ Each of the 64 entries is a 12-bit register behind its own clock gate, enabled w
 AHB-Lite target and registers
 -----------------------------
 
-The fabric half decodes the address phase, holds the address, write flag and write data, and raises a request. The core half synchronizes the request through two flops, performs the access on the registers in one cycle, holds the response and raises an acknowledge. The fabric half synchronizes the acknowledge, completes the bus transfer, and drops the request. The core half drops the acknowledge when it sees the request low. The core's ready state crosses to the fabric half through a third synchronizer, and while it is low the fabric half answers ERROR at once without a request.
+The fabric half decodes the address phase, holds the address, write flag and write data, and raises a request. The core half synchronizes the request through two flops, copies the held address and data into its own flops, registers the address decode in one cycle and performs the access in the next, holds the response and raises an acknowledge. The fabric half synchronizes the acknowledge, completes the bus transfer, and drops the request. The core half drops the acknowledge when it sees the request low. The core's ready state crosses to the fabric half through a third synchronizer, and while it is low the fabric half answers ERROR at once without a request.
 
 The held address, data and write flag are not reset. A fabric reset clears only the request and the response state. The core half therefore sees either a steady request with steady data or no request at all, and a write is performed as issued or not at all.
 
 Fabric reset length
-   When ``fabric_rst_n`` falls the request clears at the next ``fabric_clk`` edge, within 2.5 ns. The request then crosses in at most 0.87 ns and takes up to three ``core_clk`` edges (2.61 ns) through the synchronizer, so the core half sees it low within 6.0 ns. If the core half had already taken the request, it has performed the access in that time and drops its acknowledge one cycle later, at 6.9 ns at the latest. The fabric half leaves reset two ``fabric_clk`` edges after ``fabric_rst_n`` rises, and its acknowledge synchronizer restarts from 0. A minimum assertion of 4 ``fabric_clk`` cycles (10 ns) therefore lets the acknowledge fall before the fabric half can start a new request.
+   When ``fabric_rst_n`` falls the request clears at the next ``fabric_clk`` edge, within 2.5 ns. The request then crosses in at most 0.87 ns and takes up to three ``core_clk`` edges (2.61 ns) through the synchronizer, so the core half sees it low within 6.0 ns. If the core half had already taken the request, it has performed the access in that time and drops its acknowledge two cycles later, at 7.8 ns at the latest. The fabric half leaves reset two ``fabric_clk`` edges after ``fabric_rst_n`` rises, and its acknowledge synchronizer restarts from 0. A minimum assertion of 4 ``fabric_clk`` cycles (10 ns) therefore lets the acknowledge fall before the fabric half can start a new request.
 
 Core reset length
    All core logic except the reset synchronizer resets synchronously, and the synchronizer holds its output asserted for two edges after ``core_rst_n`` rises. A minimum assertion of 4 ``core_clk`` cycles gives every flop at least four reset edges. The core's ready state stays low through the 35 initialization cycles, far longer than the 7.5 ns that the fabric half needs to see it, so a transfer that was waiting for the core is always ended with ERROR.

@@ -96,6 +96,8 @@ module goatfish_rnm
   logic [SLOTS*ARCH_W-1:0]          head_dst;
   logic [SLOTS*IMM_W-1:0]           head_imm;
   logic [SLOTS*CTRL_W-1:0]          head_ctrl;
+  logic [PAIRS-1:0]                 head_upper_zero;
+  logic [PAIRS-1:0]                 head_upper_ones;
 
   // register I
   logic                             i_valid;
@@ -109,9 +111,11 @@ module goatfish_rnm
   logic [SLOTS-1:0]                 i_zero;
   logic [SLOTS-1:0]                 i_inline;
   logic [SLOTS-1:0]                 i_const;
-  logic [SLOTS*4-1:0]               i_const_index;
+  logic [SLOTS*CONST_ENTRIES-1:0]   i_const_hit;
   logic [SLOTS-1:0]                 i_fold_source;
   logic [SLOTS*IMM_W-1:0]           i_known_value;
+  logic [SLOTS-1:0]                 i_fold_fits;
+  logic [SLOTS-1:0]                 i_fold_zero;
   logic [SRCS*PAIRS-1:0]            i_src_producer;
   logic [PAIRS-1:0]                 i_dst_producer;
   logic                             i_has_branch;
@@ -134,8 +138,8 @@ module goatfish_rnm
   // register F
   logic                             f_valid;
   logic [SLOTS-1:0]                 f_slot_valid;
-  logic [SLOTS*SRCS-1:0]            f_src_valid;
-  logic [SLOTS*SRCS*ARCH_W-1:0]     f_src;
+  logic [SLOTS*SRCS*ARCH_REGS-1:0]  f_src_select;
+  logic [SLOTS*ARCH_REGS-1:0]       f_dst_select;
   logic [SLOTS-1:0]                 f_dst_valid;
   logic [SLOTS*ARCH_W-1:0]          f_dst;
   logic [SLOTS*IMM_W-1:0]           f_imm;
@@ -270,7 +274,9 @@ module goatfish_rnm
     .head_dst_valid   (head_dst_valid),
     .head_dst         (head_dst),
     .head_imm         (head_imm),
-    .head_ctrl        (head_ctrl)
+    .head_ctrl        (head_ctrl),
+    .head_upper_zero  (head_upper_zero),
+    .head_upper_ones  (head_upper_ones)
   );
 
   // detect idioms and producers into register I
@@ -292,6 +298,8 @@ module goatfish_rnm
     .head_dst        (head_dst),
     .head_imm        (head_imm),
     .head_ctrl       (head_ctrl),
+    .head_upper_zero (head_upper_zero),
+    .head_upper_ones (head_upper_ones),
     .idiom_enable    (idiom_enable),
     .const_valid     (const_valid),
     .const_value     (const_value),
@@ -306,9 +314,11 @@ module goatfish_rnm
     .i_zero          (i_zero),
     .i_inline        (i_inline),
     .i_const         (i_const),
-    .i_const_index   (i_const_index),
+    .i_const_hit     (i_const_hit),
     .i_fold_source   (i_fold_source),
     .i_known_value   (i_known_value),
+    .i_fold_fits     (i_fold_fits),
+    .i_fold_zero     (i_fold_zero),
     .i_src_producer  (i_src_producer),
     .i_dst_producer  (i_dst_producer),
     .i_has_branch    (i_has_branch),
@@ -337,9 +347,11 @@ module goatfish_rnm
     .i_zero              (i_zero),
     .i_inline            (i_inline),
     .i_const             (i_const),
-    .i_const_index       (i_const_index),
+    .i_const_hit         (i_const_hit),
     .i_fold_source       (i_fold_source),
     .i_known_value       (i_known_value),
+    .i_fold_fits         (i_fold_fits),
+    .i_fold_zero         (i_fold_zero),
     .i_src_producer      (i_src_producer),
     .i_dst_producer      (i_dst_producer),
     .i_has_branch        (i_has_branch),
@@ -358,8 +370,8 @@ module goatfish_rnm
     .alloc_ckpt          (alloc_ckpt),
     .f_valid             (f_valid),
     .f_slot_valid        (f_slot_valid),
-    .f_src_valid         (f_src_valid),
-    .f_src               (f_src),
+    .f_src_select        (f_src_select),
+    .f_dst_select        (f_dst_select),
     .f_dst_valid         (f_dst_valid),
     .f_dst               (f_dst),
     .f_imm               (f_imm),
@@ -407,8 +419,8 @@ module goatfish_rnm
   rnm_resolver #(
     .SLOTS (SLOTS)
   ) u_resolver (
-    .f_src_valid    (f_src_valid),
-    .f_src          (f_src),
+    .f_src_select   (f_src_select),
+    .f_dst_select   (f_dst_select),
     .f_dst_valid    (f_dst_valid),
     .f_dst          (f_dst),
     .f_new_tag      (f_new_tag),

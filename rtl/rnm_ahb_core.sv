@@ -25,6 +25,7 @@ module rnm_ahb_core (
 
   logic        request_sync;
   logic        capture;
+  logic        decode_q;
   logic        access_q;
   logic        acknowledge_q;
   logic        ready_q;
@@ -41,17 +42,20 @@ module rnm_ahb_core (
     .sync_out (request_sync)
   );
 
-  // take one access per request
-  assign capture = request_sync & core_ready & !access_q & !acknowledge_q;
+  // Take one access per request. The register block decodes the address in
+  // the cycle after capture, so the access itself is one cycle later.
+  assign capture = request_sync & core_ready & !decode_q & !access_q & !acknowledge_q;
 
   // sequence the handshake
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      decode_q <= 1'b0;
       access_q <= 1'b0;
       acknowledge_q <= 1'b0;
       ready_q <= 1'b0;
     end else begin
-      access_q <= capture;
+      decode_q <= capture;
+      access_q <= decode_q;
       ready_q <= core_ready;
       if (access_q) begin
         acknowledge_q <= 1'b1;
@@ -72,10 +76,12 @@ module rnm_ahb_core (
   end
 
   // The response flops have no reset, so a read that the core answered just
-  // before a core reset still reaches the bus whole.
+  // before a core reset still reaches the bus whole. The read data is not
+  // gated by the error, because a read is refused only at an unused address,
+  // where the registers return 0 already.
   always_ff @(posedge clk) begin
     if (access_q) begin
-      read_data_q <= (write_q | access_error) ? 32'd0 : access_read_data;
+      read_data_q <= write_q ? 32'd0 : access_read_data;
       error_q <= access_error;
     end
   end

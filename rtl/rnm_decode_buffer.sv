@@ -2,7 +2,8 @@
 module rnm_decode_buffer
   import goatfish_rnm_pkg::*;
 #(
-  parameter int SLOTS = 8
+  parameter int SLOTS = 8,
+  localparam int PAIRS = SLOTS * (SLOTS - 1) / 2
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
@@ -34,15 +35,40 @@ module rnm_decode_buffer
   output logic [SLOTS-1:0]             head_dst_valid,
   output logic [SLOTS*ARCH_W-1:0]      head_dst,
   output logic [SLOTS*IMM_W-1:0]       head_imm,
-  output logic [SLOTS*CTRL_W-1:0]      head_ctrl
+  output logic [SLOTS*CTRL_W-1:0]      head_ctrl,
+  output logic [PAIRS-1:0]             head_upper_zero,
+  output logic [PAIRS-1:0]             head_upper_ones
 );
 
   localparam int SLOT_W = 2 + OP_W + SRCS + SRCS * ARCH_W + ARCH_W + IMM_W + CTRL_W;
 
+  // index the pair (later slot, earlier slot) of a pair vector
+  function automatic int pair(input int later, input int earlier);
+    return later * (later - 1) / 2 + earlier;
+  endfunction
+
+  // Test bits 10 to 63 of a sum for all zeros and all ones without a carry
+  // chain. Where the sum is all zeros the carry into each bit is the OR of the
+  // two bits below it, and where it is all ones their AND, so every bit is
+  // checked on its own. Stage I completes both tests with the low ten bits.
+  function automatic logic [1:0] upper_check(input logic [IMM_W-1:0] addend, input logic [IMM_W-1:0] immediate);
+    logic [IMM_W-1:0] half;
+    logic [IMM_W-1:0] both;
+    logic [IMM_W-1:0] either;
+    half = addend ^ immediate;
+    both = addend & immediate;
+    either = addend | immediate;
+    return {&(half[IMM_W-1:10] ~^ either[IMM_W-2:9]), &(half[IMM_W-1:10] ^ both[IMM_W-2:9])};
+  endfunction
+
   logic [SLOT_W-1:0] entry [2][SLOTS];
   logic [SLOT_W-1:0] head_word [SLOTS];
+  logic [PAIRS-1:0]  upper_zero;
+  logic [PAIRS-1:0]  upper_ones;
+  logic [PAIRS-1:0]  entry_upper_zero [2];
+  logic [PAIRS-1:0]  entry_upper_ones [2];
   logic              write_pointer;
-  logic [SLOTS-1:0]  read_pointer;
+  logic [SLOTS:0]    read_pointer;
   logic              occupied;
   logic              full;
   logic              push;
@@ -50,6 +76,21 @@ module rnm_decode_buffer
   logic              occupied_next;
   logic              full_next;
   logic              dec_ready_q;
+
+  // Check the upper bits of the sum of every pair of immediates on the way
+  // in, so that the fold check in stage I starts at a 10-bit add. The writer's
+  // value is its immediate for a move immediate and 0 otherwise.
+  always_comb begin
+    for (int s = 1; s < SLOTS; s++) begin
+      for (int t = 0; t < s; t++) begin
+        logic [1:0] pair_check;
+        logic [1:0] alone_check;
+        pair_check = upper_check(dec_imm[t*IMM_W +: IMM_W], dec_imm[s*IMM_W +: IMM_W]);
+        alone_check = upper_check('0, dec_imm[s*IMM_W +: IMM_W]);
+        {upper_zero[pair(s, t)], upper_ones[pair(s, t)]} = dec_op[t*OP_W +: OP_W] == OP_MOVI ? pair_check : alone_check;
+      end
+    end
+  end
 
   // write the free entry in every cycle
   always_ff @(posedge clk) begin
@@ -64,6 +105,14 @@ module rnm_decode_buffer
                          dec_dst_valid[s], dec_src[s*SRCS*ARCH_W +: SRCS*ARCH_W], dec_src_valid[s*SRCS +: SRCS],
                          dec_op[s*OP_W +: OP_W], dec_slot_valid[s]};
       end
+    end
+    if (!full && !write_pointer) begin
+      entry_upper_zero[0] <= upper_zero;
+      entry_upper_ones[0] <= upper_ones;
+    end
+    if (!full && write_pointer) begin
+      entry_upper_zero[1] <= upper_zero;
+      entry_upper_ones[1] <= upper_ones;
     end
   end
 
@@ -102,7 +151,7 @@ module rnm_decode_buffer
         read_pointer <= '0;
       end else begin
         write_pointer <= write_pointer ^ push;
-        read_pointer <= read_pointer ^ {SLOTS{pop}};
+        read_pointer <= read_pointer ^ {(SLOTS + 1){pop}};
       end
       occupied <= occupied_next;
       full <= full_next;
@@ -124,6 +173,9 @@ module rnm_decode_buffer
        head_slot_valid[s]} = head_word[s];
     end
   end
+
+  assign head_upper_zero = read_pointer[SLOTS] ? entry_upper_zero[1] : entry_upper_zero[0];
+  assign head_upper_ones = read_pointer[SLOTS] ? entry_upper_ones[1] : entry_upper_ones[0];
 
   assign head_valid = occupied;
 

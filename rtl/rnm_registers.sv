@@ -57,8 +57,9 @@ module rnm_registers
   logic [3:0]                          value_entry;
   logic                                value_high;
   logic [3:0]                          ctrl_entry;
-  logic [4:0]                          value_register;
-  logic [ARCH_REGS-1:0]                entry_holds;
+  logic [CONST_ENTRIES-1:0]            value_select;
+  logic [CONST_ENTRIES-1:0]            ctrl_select;
+  logic [CONST_ENTRIES-1:0]            entry_held;
   logic                                referenced;
   logic                                value_locked;
   logic [31:0]                         read_data;
@@ -81,31 +82,43 @@ module rnm_registers
 
   assign idle = pipeline_empty & groups_in_flight_zero & !recovering;
 
-  // decode the word address
-  assign is_status = access_address == ADDR_STATUS[11:2];
-  assign is_idiom_enable = access_address == ADDR_IDIOM_EN[11:2];
-  assign is_free_count = access_address == ADDR_FREE_COUNT[11:2];
-  assign is_ecc_count = access_address == ADDR_ECC_COUNT[11:2];
-  assign is_ecc_inject = access_address == ADDR_ECC_INJECT[11:2];
-  assign is_fold[0] = access_address == ADDR_FOLD_ZERO[11:2];
-  assign is_fold[1] = access_address == ADDR_FOLD_INLINE[11:2];
-  assign is_fold[2] = access_address == ADDR_FOLD_CONST[11:2];
-  assign is_fold[3] = access_address == ADDR_FOLD_ADDI[11:2];
-  assign is_const_value = access_address[11:7] == ADDR_CONST_VALUE[11:7];
-  assign is_const_ctrl = access_address[11:6] == ADDR_CONST_CTRL[11:6];
+  // The address is held from the cycle before the access, so its decode is
+  // registered and the access sees only flops.
+  always_ff @(posedge clk) begin
+    is_status <= access_address == ADDR_STATUS[11:2];
+    is_idiom_enable <= access_address == ADDR_IDIOM_EN[11:2];
+    is_free_count <= access_address == ADDR_FREE_COUNT[11:2];
+    is_ecc_count <= access_address == ADDR_ECC_COUNT[11:2];
+    is_ecc_inject <= access_address == ADDR_ECC_INJECT[11:2];
+    is_fold[0] <= access_address == ADDR_FOLD_ZERO[11:2];
+    is_fold[1] <= access_address == ADDR_FOLD_INLINE[11:2];
+    is_fold[2] <= access_address == ADDR_FOLD_CONST[11:2];
+    is_fold[3] <= access_address == ADDR_FOLD_ADDI[11:2];
+    is_const_value <= access_address[11:7] == ADDR_CONST_VALUE[11:7];
+    is_const_ctrl <= access_address[11:6] == ADDR_CONST_CTRL[11:6];
+    for (int entry = 0; entry < CONST_ENTRIES; entry++) begin
+      value_select[entry] <= access_address[6:3] == 4'(entry);
+      ctrl_select[entry] <= access_address[5:2] == 4'(entry);
+    end
+  end
+
   assign value_entry = access_address[6:3];
   assign value_high = access_address[2];
   assign ctrl_entry = access_address[5:2];
 
-  // find map entries that hold p(k+1)
-  assign value_register = {1'b0, value_entry} + 5'd1;
-
-  for (genvar entry = 0; entry < ARCH_REGS; entry++) begin : g_holds
-    assign entry_holds[entry] = (map_state[TAG_W*entry+6 +: 6] == 6'd0) & (map_state[TAG_W*entry+1 +: 5] == value_register);
+  // find the constant registers that the map holds
+  always_comb begin
+    entry_held = '0;
+    for (int arch = 0; arch < ARCH_REGS; arch++) begin
+      for (int entry = 0; entry < CONST_ENTRIES; entry++) begin
+        entry_held[entry] = entry_held[entry] | ((map_state[TAG_W*arch+1 +: PREG_W] == PREG_W'(entry + 1))
+                                                 & !map_state[TAG_W*arch+TAG_W-1]);
+      end
+    end
   end
 
-  assign referenced = |entry_holds;
-  assign value_locked = const_valid_q[value_entry] | !idle | referenced;
+  assign referenced = |(entry_held & value_select);
+  assign value_locked = |(const_valid_q & value_select) | !idle | referenced;
 
   // select read data and error
   always_comb begin
@@ -201,7 +214,7 @@ module rnm_registers
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         value_low_q[entry] <= '0;
-      end else if (write_strobe & is_const_value & (value_entry == 4'(entry)) & !value_high) begin
+      end else if (write_strobe & is_const_value & value_select[entry] & !value_high) begin
         value_low_q[entry] <= access_write_data;
       end
     end
@@ -209,7 +222,7 @@ module rnm_registers
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         value_high_q[entry] <= '0;
-      end else if (write_strobe & is_const_value & (value_entry == 4'(entry)) & value_high) begin
+      end else if (write_strobe & is_const_value & value_select[entry] & value_high) begin
         value_high_q[entry] <= access_write_data;
       end
     end
@@ -217,7 +230,7 @@ module rnm_registers
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         const_valid_q[entry] <= 1'b0;
-      end else if (write_strobe & is_const_ctrl & (ctrl_entry == 4'(entry))) begin
+      end else if (write_strobe & is_const_ctrl & ctrl_select[entry]) begin
         const_valid_q[entry] <= access_write_data[0];
       end
     end
@@ -225,8 +238,9 @@ module rnm_registers
     assign const_value[IMM_W*entry +: IMM_W] = {value_high_q[entry], value_low_q[entry]};
   end
 
-  // send a new constant to the register file
-  assign set_valid = write_strobe & is_const_ctrl & access_write_data[0] & !const_valid_q[ctrl_entry];
+  // Send a new constant to the register file. A CONST_CTRL write never gets
+  // an error, so the error select is left out of this path.
+  assign set_valid = access_valid & access_write & is_const_ctrl & access_write_data[0] & !(|(const_valid_q & ctrl_select));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -6,8 +6,8 @@ module rnm_resolver
   localparam int PAIRS = SLOTS * (SLOTS - 1) / 2
 ) (
   // register F
-  input  logic [SLOTS*SRCS-1:0]              f_src_valid,
-  input  logic [SLOTS*SRCS*ARCH_W-1:0]       f_src,
+  input  logic [SLOTS*SRCS*ARCH_REGS-1:0]    f_src_select,
+  input  logic [SLOTS*ARCH_REGS-1:0]         f_dst_select,
   input  logic [SLOTS-1:0]                   f_dst_valid,
   input  logic [SLOTS*ARCH_W-1:0]            f_dst,
   input  logic [SLOTS*TAG_W-1:0]             f_new_tag,
@@ -33,22 +33,33 @@ module rnm_resolver
     return later * (later - 1) / 2 + earlier;
   endfunction
 
-  // take the nearest earlier writer, else the map
+  logic [ARCH_REGS-1:0] map_pool;
+  logic [SLOTS-1:0]     new_pool;
+
+  // mark the pool registers among the map entries and the new mappings
+  always_comb begin
+    for (int e = 0; e < ARCH_REGS; e++) begin
+      map_pool[e] = ~map_state[e*TAG_W + TAG_W - 1] & (map_state[e*TAG_W + 1 +: PREG_W] >= PREG_W'(FIRST_POOL_REG));
+    end
+    for (int t = 0; t < SLOTS; t++) begin
+      new_pool[t] = ~f_new_tag[t*TAG_W + TAG_W - 1] & (f_new_tag[t*TAG_W + 1 +: PREG_W] >= PREG_W'(FIRST_POOL_REG));
+    end
+  end
+
+  // The selects and producer bits of an operand are one-hot or all zero, so
+  // the map read and the bypass of earlier slots are a single AND-OR.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       for (int j = 0; j < SRCS; j++) begin
-        logic [ARCH_W-1:0] arch;
-        logic [TAG_W-1:0]  bypass;
-        logic              found;
-        arch = f_src[(s*SRCS + j)*ARCH_W +: ARCH_W];
-        bypass = '0;
-        found = 1'b0;
-        for (int t = 0; t < s; t++) begin
-          bypass = bypass | ({TAG_W{f_src_producer[j*PAIRS + pair(s, t)]}} & f_new_tag[t*TAG_W +: TAG_W]);
-          found = found | f_src_producer[j*PAIRS + pair(s, t)];
+        logic [TAG_W-1:0] tag;
+        tag = '0;
+        for (int e = 0; e < ARCH_REGS; e++) begin
+          tag = tag | ({TAG_W{f_src_select[(s*SRCS + j)*ARCH_REGS + e]}} & map_state[e*TAG_W +: TAG_W]);
         end
-        src_tag[(s*SRCS + j)*TAG_W +: TAG_W] = {TAG_W{f_src_valid[s*SRCS + j]}}
-                                             & (found ? bypass : map_state[arch*TAG_W +: TAG_W]);
+        for (int t = 0; t < s; t++) begin
+          tag = tag | ({TAG_W{f_src_producer[j*PAIRS + pair(s, t)]}} & f_new_tag[t*TAG_W +: TAG_W]);
+        end
+        src_tag[(s*SRCS + j)*TAG_W +: TAG_W] = tag;
       end
     end
   end
@@ -56,26 +67,20 @@ module rnm_resolver
   // find the mapping each destination replaces
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      logic [ARCH_W-1:0] arch;
-      logic [TAG_W-1:0]  bypass;
-      logic              found;
-      arch = f_dst[s*ARCH_W +: ARCH_W];
-      bypass = '0;
-      found = 1'b0;
-      for (int t = 0; t < s; t++) begin
-        bypass = bypass | ({TAG_W{f_dst_producer[pair(s, t)]}} & f_new_tag[t*TAG_W +: TAG_W]);
-        found = found | f_dst_producer[pair(s, t)];
-      end
-      old_tag[s*TAG_W +: TAG_W] = {TAG_W{f_dst_valid[s]}} & (found ? bypass : map_state[arch*TAG_W +: TAG_W]);
-    end
-  end
-
-  // mark old mappings that return to the pool
-  always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
       logic [TAG_W-1:0] tag;
-      tag = old_tag[s*TAG_W +: TAG_W];
-      old_free[s] = f_dst_valid[s] & ~tag[TAG_W-1] & (tag[PREG_W:1] >= PREG_W'(FIRST_POOL_REG));
+      logic             pool;
+      tag = '0;
+      pool = 1'b0;
+      for (int e = 0; e < ARCH_REGS; e++) begin
+        tag = tag | ({TAG_W{f_dst_select[s*ARCH_REGS + e]}} & map_state[e*TAG_W +: TAG_W]);
+        pool = pool | (f_dst_select[s*ARCH_REGS + e] & map_pool[e]);
+      end
+      for (int t = 0; t < s; t++) begin
+        tag = tag | ({TAG_W{f_dst_producer[pair(s, t)]}} & f_new_tag[t*TAG_W +: TAG_W]);
+        pool = pool | (f_dst_producer[pair(s, t)] & new_pool[t]);
+      end
+      old_tag[s*TAG_W +: TAG_W] = tag;
+      old_free[s] = pool;
     end
   end
 

@@ -26,9 +26,11 @@ module rnm_stage_f
   input  logic [SLOTS-1:0]                   i_zero,
   input  logic [SLOTS-1:0]                   i_inline,
   input  logic [SLOTS-1:0]                   i_const,
-  input  logic [SLOTS*4-1:0]                 i_const_index,
+  input  logic [SLOTS*CONST_ENTRIES-1:0]     i_const_hit,
   input  logic [SLOTS-1:0]                   i_fold_source,
   input  logic [SLOTS*IMM_W-1:0]             i_known_value,
+  input  logic [SLOTS-1:0]                   i_fold_fits,
+  input  logic [SLOTS-1:0]                   i_fold_zero,
   input  logic [SRCS*PAIRS-1:0]              i_src_producer,
   input  logic [PAIRS-1:0]                   i_dst_producer,
   input  logic                               i_has_branch,
@@ -51,8 +53,8 @@ module rnm_stage_f
   // register F
   output logic                               f_valid,
   output logic [SLOTS-1:0]                   f_slot_valid,
-  output logic [SLOTS*SRCS-1:0]              f_src_valid,
-  output logic [SLOTS*SRCS*ARCH_W-1:0]       f_src,
+  output logic [SLOTS*SRCS*ARCH_REGS-1:0]    f_src_select,
+  output logic [SLOTS*ARCH_REGS-1:0]         f_dst_select,
   output logic [SLOTS-1:0]                   f_dst_valid,
   output logic [SLOTS*ARCH_W-1:0]            f_dst,
   output logic [SLOTS*IMM_W-1:0]             f_imm,
@@ -71,18 +73,23 @@ module rnm_stage_f
   output logic [3:0]                         f_fold_addi_count
 );
 
-  localparam int UPPER_W = IMM_W - 9;
+  // index the pair (later slot, earlier slot) of a producer vector
+  function automatic int pair(input int later, input int earlier);
+    return later * (later - 1) / 2 + earlier;
+  endfunction
 
   logic                            accept;
   logic [SLOTS-1:0]                fold_zero;
   logic [SLOTS-1:0]                fold_inline;
+  logic [SLOTS-1:0]                fold_any;
   logic [SLOTS*10-1:0]             fold_sum;
   logic [SLOTS-1:0]                need;
   logic [SLOTS*3-1:0]              need_before;
   logic [SLOTS*3-1:0]              fold_before;
   logic [3:0]                      need_count;
   logic [3:0]                      fold_count;
-  logic [BANKS*PREG_W-1:0]         rotated_head;
+  logic [SLOTS*SRCS*ARCH_REGS-1:0] src_select;
+  logic [SLOTS*ARCH_REGS-1:0]      dst_select;
   logic [BANKS-1:0]                need_sorted;
   logic [BANKS-1:0]                needed_bank;
   logic                            heads_ok;
@@ -94,35 +101,18 @@ module rnm_stage_f
   logic [3:0]                      addi_count;
 
   // fold add-immediates on a known source
-  //
-  // The sum's upper 55 bits are tested for all zeros and all ones from
-  // per-bit terms and the carry into bit 9, without a 64-bit carry chain,
-  // so the allocation prefix below starts after a 9-bit add.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      logic [IMM_W-1:0]   addend;
-      logic [IMM_W-1:0]   immediate;
-      logic [9:0]         low;
-      logic [UPPER_W-1:0] half_sum;
-      logic [UPPER_W-2:0] both;
-      logic [UPPER_W-2:0] either;
-      logic               carry;
-      logic               upper_zero;
-      logic               upper_ones;
-      logic               sum_zero;
+      logic [IMM_W-1:0] addend;
+      logic [IMM_W-1:0] immediate;
+      logic [9:0]       low;
       addend = i_known_value[s*IMM_W +: IMM_W];
       immediate = i_imm[s*IMM_W +: IMM_W];
       low = {1'b0, addend[8:0]} + {1'b0, immediate[8:0]};
-      carry = low[9];
-      half_sum = addend[IMM_W-1:9] ^ immediate[IMM_W-1:9];
-      both = addend[IMM_W-2:9] & immediate[IMM_W-2:9];
-      either = addend[IMM_W-2:9] | immediate[IMM_W-2:9];
-      upper_zero = (&(half_sum[UPPER_W-1:1] ~^ either)) & (half_sum[0] == carry);
-      upper_ones = (&(half_sum[UPPER_W-1:1] ^ both)) & (half_sum[0] != carry);
-      sum_zero = upper_zero & (low[8:0] == '0);
-      fold_sum[s*10 +: 10] = {half_sum[0] ^ carry, low[8:0]};
-      fold_zero[s] = i_fold_source[s] & i_zero_enable & sum_zero;
-      fold_inline[s] = i_fold_source[s] & i_inline_enable & (upper_zero | upper_ones) & ~fold_zero[s];
+      fold_sum[s*10 +: 10] = {addend[9] ^ immediate[9] ^ low[9], low[8:0]};
+      fold_zero[s] = i_fold_source[s] & i_zero_enable & i_fold_zero[s];
+      fold_inline[s] = i_fold_source[s] & i_inline_enable & i_fold_fits[s] & ~fold_zero[s];
+      fold_any[s] = i_fold_source[s] & ((i_inline_enable & i_fold_fits[s]) | (i_zero_enable & i_fold_zero[s]));
     end
   end
 
@@ -131,7 +121,7 @@ module rnm_stage_f
     for (int s = 0; s < SLOTS; s++) begin
       need[s] = i_dst_valid[s] & ~(i_zero[s] | i_inline[s] | i_const[s]);
       folded[s] = i_zero[s] | i_inline[s] | i_const[s] | fold_zero[s] | fold_inline[s];
-      alloc_mask[s] = need[s] & ~fold_zero[s] & ~fold_inline[s];
+      alloc_mask[s] = need[s] & ~fold_any[s];
     end
   end
 
@@ -143,40 +133,38 @@ module rnm_stage_f
       need_before[s*3 +: 3] = need_count[2:0];
       fold_before[s*3 +: 3] = fold_count[2:0];
       need_count = need_count + 4'(need[s]);
-      fold_count = fold_count + 4'(fold_zero[s] | fold_inline[s]);
+      fold_count = fold_count + 4'(fold_any[s]);
     end
-    alloc_registers = need_count - fold_count;
   end
 
-  // rotate the bank heads to start at bank T mod 8
+  // The register count is a population count of the allocation mask rather
+  // than the difference of the two counts above, because it steps every bank
+  // head in the free list in the same cycle.
   always_comb begin
-    for (int j = 0; j < BANKS; j++) begin
-      logic [2:0] bank;
-      bank = alloc_bank + 3'(j);
-      rotated_head[j*PREG_W +: PREG_W] = bank_head_reg[bank*PREG_W +: PREG_W];
+    alloc_registers = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      alloc_registers = alloc_registers + 4'(alloc_mask[s]);
     end
   end
 
   // build the new mappings
   //
-  // A slot's allocation index is its count of earlier slots that can need a
-  // register, less its count of earlier folds. The heads are selected by the
-  // first count, which register I gives at once, and the fold count picks
-  // among those candidates last. Slot 0 never folds, so slot s has at most
-  // s - 1 earlier folds.
+  // A slot takes the head of bank T mod 8 plus its count of earlier slots
+  // that take a register. The bank number comes from flops alone, so the
+  // heads pass a single multiplexer.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       logic [PREG_W-1:0] pool_reg;
       logic [PREG_W-1:0] const_reg;
-      pool_reg = '0;
-      for (int m = 0; m == 0 || m < s; m++) begin
-        logic [2:0] index;
-        index = need_before[s*3 +: 3] - 3'(m);
-        if (fold_before[s*3 +: 3] == 3'(m)) begin
-          pool_reg = pool_reg | rotated_head[index*PREG_W +: PREG_W];
+      logic [2:0]        bank;
+      bank = alloc_bank + need_before[s*3 +: 3] - fold_before[s*3 +: 3];
+      pool_reg = bank_head_reg[bank*PREG_W +: PREG_W];
+      const_reg = '0;
+      for (int k = CONST_ENTRIES - 1; k >= 0; k--) begin
+        if (i_const_hit[s*CONST_ENTRIES + k]) begin
+          const_reg = PREG_W'(k + 1);
         end
       end
-      const_reg = PREG_W'(i_const_index[s*4 +: 4]) + PREG_W'(1);
       new_tag[s*TAG_W +: TAG_W] = ({TAG_W{i_zero[s] | fold_zero[s]}} & TAG_ZERO)
                                 | ({TAG_W{i_inline[s]}} & {1'b1, i_imm[s*IMM_W +: 10], 1'b1})
                                 | ({TAG_W{fold_inline[s]}} & {1'b1, fold_sum[s*10 +: 10], 1'b1})
@@ -196,6 +184,34 @@ module rnm_stage_f
       inline_count = inline_count + 4'(i_inline[s]);
       const_count = const_count + 4'(i_const[s]);
       addi_count = addi_count + 4'(fold_zero[s] | fold_inline[s]);
+    end
+  end
+
+  // decode the map entries that each source and destination reads
+  //
+  // A read is selected only when no earlier slot of the group supplies the
+  // register, so stage R merges the map and the bypass in one AND-OR.
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      logic dst_from_map;
+      for (int j = 0; j < SRCS; j++) begin
+        logic src_from_map;
+        src_from_map = i_src_valid[s*SRCS + j];
+        for (int t = 0; t < s; t++) begin
+          src_from_map = src_from_map & ~i_src_producer[j*PAIRS + pair(s, t)];
+        end
+        for (int e = 0; e < ARCH_REGS; e++) begin
+          src_select[(s*SRCS + j)*ARCH_REGS + e] = src_from_map
+                                                 & (i_src[(s*SRCS + j)*ARCH_W +: ARCH_W] == ARCH_W'(e));
+        end
+      end
+      dst_from_map = i_dst_valid[s];
+      for (int t = 0; t < s; t++) begin
+        dst_from_map = dst_from_map & ~i_dst_producer[pair(s, t)];
+      end
+      for (int e = 0; e < ARCH_REGS; e++) begin
+        dst_select[s*ARCH_REGS + e] = dst_from_map & (i_dst[s*ARCH_W +: ARCH_W] == ARCH_W'(e));
+      end
     end
   end
 
@@ -260,8 +276,8 @@ module rnm_stage_f
   always_ff @(posedge clk) begin
     if (accept) begin
       f_slot_valid <= i_slot_valid;
-      f_src_valid <= i_src_valid;
-      f_src <= i_src;
+      f_src_select <= src_select;
+      f_dst_select <= dst_select;
       f_dst_valid <= i_dst_valid;
       f_dst <= i_dst;
       f_imm <= i_imm;

@@ -24,6 +24,8 @@ module rnm_stage_i
   input  logic [SLOTS*ARCH_W-1:0]            head_dst,
   input  logic [SLOTS*IMM_W-1:0]             head_imm,
   input  logic [SLOTS*CTRL_W-1:0]            head_ctrl,
+  input  logic [PAIRS-1:0]                   head_upper_zero,
+  input  logic [PAIRS-1:0]                   head_upper_ones,
 
   // idiom settings and constant table
   input  logic [3:0]                         idiom_enable,
@@ -42,9 +44,11 @@ module rnm_stage_i
   output logic [SLOTS-1:0]                   i_zero,
   output logic [SLOTS-1:0]                   i_inline,
   output logic [SLOTS-1:0]                   i_const,
-  output logic [SLOTS*4-1:0]                 i_const_index,
+  output logic [SLOTS*CONST_ENTRIES-1:0]     i_const_hit,
   output logic [SLOTS-1:0]                   i_fold_source,
   output logic [SLOTS*IMM_W-1:0]             i_known_value,
+  output logic [SLOTS-1:0]                   i_fold_fits,
+  output logic [SLOTS-1:0]                   i_fold_zero,
   output logic [SRCS*PAIRS-1:0]              i_src_producer,
   output logic [PAIRS-1:0]                   i_dst_producer,
   output logic                               i_has_branch,
@@ -75,7 +79,6 @@ module rnm_stage_i
   logic [SLOTS-1:0]                imm_fits;
   logic [SLOTS*CONST_ENTRIES-1:0]  const_hit;
   logic [SLOTS-1:0]                const_match;
-  logic [SLOTS*4-1:0]              const_index;
   logic [SLOTS-1:0]                zero;
   logic [SLOTS-1:0]                inline_imm;
   logic [SLOTS-1:0]                const_reg;
@@ -86,6 +89,8 @@ module rnm_stage_i
   logic [PAIRS-1:0]                dst_producer;
   logic [SLOTS-1:1]                fold_source;
   logic [SLOTS*IMM_W-1:IMM_W]      known_value;
+  logic [SLOTS-1:1]                fold_fits;
+  logic [SLOTS-1:1]                fold_zero;
 
   // split the idiom settings
   assign zero_enable = idiom_enable[0];
@@ -132,16 +137,10 @@ module rnm_stage_i
     end
   end
 
-  // encode the lowest matching entry
+  // note any match, leaving the entry encode to stage F
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       const_match[s] = |const_hit[s*CONST_ENTRIES +: CONST_ENTRIES];
-      const_index[s*4 +: 4] = '0;
-      for (int k = CONST_ENTRIES - 1; k >= 0; k--) begin
-        if (const_hit[s*CONST_ENTRIES + k]) begin
-          const_index[s*4 +: 4] = 4'(k);
-        end
-      end
     end
   end
 
@@ -205,6 +204,35 @@ module rnm_stage_i
     end
   end
 
+  // Finish the sum check of every pair with the low ten bits and the carry
+  // into bit 9, then select the check of each add-immediate's writer. A sum
+  // is zero when its upper bits are and each low half sum equals the OR of
+  // the two bits below it.
+  always_comb begin
+    fold_fits = '0;
+    fold_zero = '0;
+    for (int s = 1; s < SLOTS; s++) begin
+      for (int t = 0; t < s; t++) begin
+        logic [9:0] addend;
+        logic [9:0] immediate;
+        logic [9:0] half;
+        logic [9:0] either;
+        logic [9:0] low;
+        logic       fits;
+        logic       sum_zero;
+        addend = is_movi[t] ? head_imm[t*IMM_W +: 10] : '0;
+        immediate = head_imm[s*IMM_W +: 10];
+        half = addend ^ immediate;
+        either = addend | immediate;
+        low = {1'b0, addend[8:0]} + {1'b0, immediate[8:0]};
+        fits = (head_upper_zero[pair(s, t)] & (half[9] == low[9])) | (head_upper_ones[pair(s, t)] & (half[9] != low[9]));
+        sum_zero = head_upper_zero[pair(s, t)] & ~half[0] & (&(half[9:1] ~^ either[8:0]));
+        fold_fits[s] = fold_fits[s] | (src_producer[pair(s, t)] & fits);
+        fold_zero[s] = fold_zero[s] | (src_producer[pair(s, t)] & sum_zero);
+      end
+    end
+  end
+
   // move the group from D to I
   assign accept = ~i_valid | alloc_fire;
   assign head_take = block_ready & head_valid & accept;
@@ -232,7 +260,7 @@ module rnm_stage_i
       i_zero <= zero;
       i_inline <= inline_imm;
       i_const <= const_reg;
-      i_const_index <= const_index;
+      i_const_hit <= const_hit;
       i_src_producer <= src_producer;
       i_dst_producer <= dst_producer;
       i_has_branch <= |is_branch;
@@ -244,12 +272,16 @@ module rnm_stage_i
   // hold known values from slot 1 on, because slot 0 has no earlier writer
   assign i_fold_source[0] = 1'b0;
   assign i_known_value[IMM_W-1:0] = '0;
+  assign i_fold_fits[0] = 1'b0;
+  assign i_fold_zero[0] = 1'b0;
 
   for (genvar s = 1; s < SLOTS; s++) begin : g_known
     always_ff @(posedge clk) begin
       if (accept) begin
         i_fold_source[s] <= fold_source[s];
         i_known_value[s*IMM_W +: IMM_W] <= known_value[s*IMM_W +: IMM_W];
+        i_fold_fits[s] <= fold_fits[s];
+        i_fold_zero[s] <= fold_zero[s];
       end
     end
   end
