@@ -53,5 +53,16 @@ proc write_stage {stage} {
     file mkdir $folder
     write_db $folder/$::design.odb
     write_def $folder/$::design.def
-    puts "$stage: wrote $folder/$::design.odb and .def"
+
+    # leave the fill, decap and tap cells out of the netlist, as they carry no logic
+    set physical {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+                lappend physical [$master getName]
+            }
+        }
+    }
+    write_verilog -remove_cells $physical $folder/$::design.v
+    puts "$stage: wrote $folder/$::design.odb, .def and .v"
 }

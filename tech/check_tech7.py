@@ -104,6 +104,10 @@ def main():
         return 1
 
     old_levels = routing_levels(sources[FILES[0]])
+    layer_order = re.findall(r"^LAYER (\S+)", sources[FILES[0]], re.M)
+    stranded = layer_order[max(layer_order.index(layer) for layer in REMOVED if layer in layer_order) + 1:] \
+        if set(REMOVED) <= set(layer_order) else []
+    lef_gone = "|".join(list(REMOVED) + stranded)
     top = min(old_levels.index(layer) for layer in ("M8", "M9")) if "M8" in old_levels else 0
     gds_numbers = set()
     for entry in layer_map(next(line for line in sources["KLayout/asap7.lyt"].splitlines() if "layer_map('" in line)) or []:
@@ -115,7 +119,7 @@ def main():
         if name.endswith(".lef"):
             head = unit.split(None, 2)
             return len(head) >= 2 and head[0] in ("LAYER", "VIA", "VIARULE") and (
-                head[1] in REMOVED or re.search(r"^\s*LAYER (" + "|".join(REMOVED) + r") ;", unit, re.M))
+                head[1] in REMOVED or head[1] in stranded or re.search(r"^\s*LAYER (" + lef_gone + r") ;", unit, re.M))
         if name.endswith(".lyp"):
             label = re.search(r"<name>(.*?)</name>", unit)
             return unit.strip().startswith("<properties>") and label and REMOVED_WORD.search(label.group(1))
@@ -152,12 +156,14 @@ def main():
             elif droppable(name, unit):
                 dropped += 1
             else:
-                faults.append(f"{name}: differs from the kit at: {unit.strip().splitlines()[0][:80]}")
+                faults.append(f"{name}: differs from the kit at: {(unit.strip().splitlines() or ['(blank line)'])[0][:80]}")
                 break
         if position < len(new_units) and not faults:
             faults.append(f"{name}: has text that the kit lacks: {new_units[position].strip()[:80]}")
 
         for number, line in enumerate(derived[name].splitlines(), 1):
+            if name.endswith(".lef") and stranded and re.search(r"\b(" + "|".join(stranded) + r")\b", line):
+                faults.append(f"{name}: line {number} still names a layer over the removed ones: {line.strip()[:60]}")
             if REMOVED_WORD.search(line):
                 faults.append(f"{name}: line {number} still names {REMOVED_WORD.search(line).group(0)}")
             if gds_numbers and re.search(r"(<source>|')(" + "|".join(sorted(gds_numbers)) + r")/\d+", line):

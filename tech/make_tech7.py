@@ -156,15 +156,23 @@ def derive_lef(text, name, report):
     if missing:
         raise TechError(f"{name}: has no LAYER {', '.join(missing)}, so it is not the nine-layer kit")
 
+    # Layers stacked over the removed ones (V9 and Pad) go too. Kept, they would
+    # follow M7 in the stack, and tools would read V9 as a cut from M7 to Pad.
+    order = [block["name"] for block in blocks if block["kind"] == "LAYER"]
+    stranded = set(order[max(order.index(layer) for layer in REMOVED) + 1:])
+    gone = set(REMOVED) | stranded
+
     lines = text.splitlines(keepends=True)
     spans = []
     for block in blocks:
         named = layers_named(block)
         if block["kind"] == "LAYER" and block["name"] in REMOVED:
             reason = ""
-        elif block["kind"] in ("VIA", "VIARULE") and named & set(REMOVED):
-            reason = f" (uses {' '.join(sorted(named & set(REMOVED)))})"
-        elif named & set(REMOVED):
+        elif block["kind"] == "LAYER" and block["name"] in stranded:
+            reason = " (lies over the removed layers)"
+        elif block["kind"] in ("VIA", "VIARULE") and named & gone:
+            reason = f" (uses {' '.join(sorted(named & gone))})"
+        elif named & gone:
             raise TechError(f"{name}: {block['kind']} {block['name']} at line {block['first'] + 1} uses a removed layer, which this script does not handle")
         else:
             continue
@@ -177,6 +185,8 @@ def derive_lef(text, name, report):
 
     result = cut_lines(lines, spans)
     check_clean(name, result)
+    if stranded:
+        check_clean(name, result, re.compile(r"\b(" + "|".join(sorted(stranded)) + r")\b"))
     old_routing = routing_layers(blocks)
     new_routing = routing_layers(lef_blocks(result, name))
     return result, old_routing, new_routing

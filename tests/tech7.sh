@@ -38,7 +38,7 @@ fi
 
 echo "tech7: derived files against the kit"
 if python3 tech/check_tech7.py "$platform" "$work/good" > "$work/check.log" 2>&1; then
-    pass "derived files hold no M8, M9, V7 or V8 and match the kit elsewhere"
+    pass "derived files hold no M8, M9, V7, V8, V9 or Pad and match the kit elsewhere"
 else
     fail "derived files, see $work/check.log"
 fi
@@ -52,6 +52,11 @@ reject changed_value "setRC.tcl: differs from the kit" python3 tech/check_tech7.
 cp -r "$work/good" "$work/kept_m8"
 cp "$platform/lef/asap7_tech_1x_201209.lef" "$work/kept_m8/lef/"
 reject kept_m8 "still names M8" python3 tech/check_tech7.py "$platform" "$work/kept_m8"
+
+cp -r "$work/good" "$work/kept_pad"
+sed -n '/^LAYER V9/,/^END Pad/p' "$platform/lef/asap7_tech_1x_201209.lef" > "$work/stacked.lef"
+sed -i "/^END M7/r $work/stacked.lef" "$work/kept_pad/lef/asap7_tech_1x_201209.lef"
+reject kept_pad "still names a layer over the removed ones" python3 tech/check_tech7.py "$platform" "$work/kept_pad"
 
 if [ "$failures" -ne 0 ]; then
     echo "tech7: $failures case(s) failed"
