@@ -35,7 +35,7 @@ step() {
 }
 
 # sign-off of the sources: lock, design, bench and mutants
-step signoff_function signoff run signoff/goatfish_rnm.toml --only lock,design,bench --out build/signoff/ci_function
+step signoff_function signoff run signoff/goatfish_rnm.toml --only lock,design,bench,mutants --out build/signoff/ci_function
 
 # technology setup and its bad inputs
 step tech make check-tech
