@@ -127,6 +127,8 @@ def main():
             return re.fullmatch(r"\s*<(connection|symbols)>.*</\1>\s*", unit) and REMOVED_WORD.search(unit)
         if name.endswith(".rules"):
             return unit.startswith("Metal ") and any(int(word) > top for word in unit.split("\n")[0].split() if word.isdigit())
+        if name.endswith(".tcl"):
+            return re.search(r"\b(" + lef_gone + r")\b", unit)
         return REMOVED_WORD.search(unit)
 
     def changed_in_place(name, old, new):
@@ -162,7 +164,7 @@ def main():
             faults.append(f"{name}: has text that the kit lacks: {new_units[position].strip()[:80]}")
 
         for number, line in enumerate(derived[name].splitlines(), 1):
-            if name.endswith(".lef") and stranded and re.search(r"\b(" + "|".join(stranded) + r")\b", line):
+            if (name.endswith(".lef") or name.endswith(".tcl")) and stranded and re.search(r"\b(" + "|".join(stranded) + r")\b", line):
                 faults.append(f"{name}: line {number} still names a layer over the removed ones: {line.strip()[:60]}")
             if REMOVED_WORD.search(line):
                 faults.append(f"{name}: line {number} still names {REMOVED_WORD.search(line).group(0)}")

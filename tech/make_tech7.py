@@ -189,7 +189,7 @@ def derive_lef(text, name, report):
         check_clean(name, result, re.compile(r"\b(" + "|".join(sorted(stranded)) + r")\b"))
     old_routing = routing_layers(blocks)
     new_routing = routing_layers(lef_blocks(result, name))
-    return result, old_routing, new_routing
+    return result, old_routing, new_routing, gone
 
 
 LAYER_MAP = re.compile(r"(<layer-map>layer_map\()(.*)(\)</layer-map>)")
@@ -334,7 +334,7 @@ def derive_rules(text, name, old_routing, new_routing, report):
 
 
 # Tcl command files: one command a line, and lines that name a removed layer go
-def derive_commands(text, name, commands, report):
+def derive_commands(text, name, commands, report, pattern=REMOVED_WORD):
     kept = []
     removed = 0
     for number, line in enumerate(text.splitlines(keepends=True), 1):
@@ -345,13 +345,13 @@ def derive_commands(text, name, commands, report):
         words = body.split()
         if words[0] not in commands or body.endswith("\\"):
             raise TechError(f"{name}: line {number}: unparsed line: {body}")
-        if REMOVED_WORD.search(body):
+        if pattern.search(body):
             report.append(f"{name}: line {number}: removed {body}")
             removed += 1
             continue
         kept.append(line)
     result = "".join(kept)
-    check_clean(name, result)
+    check_clean(name, result, pattern)
     return result, removed
 
 
@@ -411,12 +411,13 @@ def main():
     report = []
     try:
         print(f"make_tech7: reading {platform}")
-        lef, old_routing, new_routing = derive_lef(read_text(platform, TECH_LEF), TECH_LEF, report)
+        lef, old_routing, new_routing, gone = derive_lef(read_text(platform, TECH_LEF), TECH_LEF, report)
         lyt, numbers = derive_lyt(read_text(platform, LAYER_TECH), LAYER_TECH, report)
         lyp = derive_lyp(read_text(platform, LAYER_PROPERTIES), LAYER_PROPERTIES, numbers, report)
         rules = derive_rules(read_text(platform, RC_RULES), RC_RULES, old_routing, new_routing, report)
-        wire_rc, _ = derive_commands(read_text(platform, WIRE_RC), WIRE_RC, {"set_layer_rc", "set_wire_rc"}, report)
-        tracks, _ = derive_commands(read_text(platform, TRACKS), TRACKS, {"make_tracks"}, report)
+        gone_word = re.compile(r"\b(" + "|".join(sorted(gone)) + r")\b")
+        wire_rc, _ = derive_commands(read_text(platform, WIRE_RC), WIRE_RC, {"set_layer_rc", "set_wire_rc"}, report, gone_word)
+        tracks, _ = derive_commands(read_text(platform, TRACKS), TRACKS, {"make_tracks"}, report, gone_word)
         check_library_lefs(platform, report)
         check_cell_gds(platform, numbers, report)
     except (TechError, OSError, UnicodeDecodeError) as error:
