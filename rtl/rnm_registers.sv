@@ -66,6 +66,8 @@ module rnm_registers
   logic                                error;
   logic                                write_strobe;
   logic                                set_valid;
+  logic [CONST_ENTRIES-1:0]            value_write_low;
+  logic [CONST_ENTRIES-1:0]            value_write_high;
 
   logic [3:0]                          idiom_enable_q;
   logic [31:0]                         ecc_count_q;
@@ -210,11 +212,21 @@ module rnm_registers
   end
 
   // store the constant table
+  //
+  // Each entry's write enable tests only its own lock, so the map table's
+  // compare reaches the 32 flops of one half through one gate and not through
+  // the error select and the shared strobe. The value select is one-hot, so
+  // this is the write strobe of the decode above.
   for (genvar entry = 0; entry < CONST_ENTRIES; entry++) begin : g_const
+    assign value_write_low[entry] = access_valid & access_write & is_const_value & value_select[entry] & !value_high
+                                  & idle & !const_valid_q[entry] & !entry_held[entry];
+    assign value_write_high[entry] = access_valid & access_write & is_const_value & value_select[entry] & value_high
+                                   & idle & !const_valid_q[entry] & !entry_held[entry];
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         value_low_q[entry] <= '0;
-      end else if (write_strobe & is_const_value & value_select[entry] & !value_high) begin
+      end else if (value_write_low[entry]) begin
         value_low_q[entry] <= access_write_data;
       end
     end
@@ -222,7 +234,7 @@ module rnm_registers
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         value_high_q[entry] <= '0;
-      end else if (write_strobe & is_const_value & value_select[entry] & value_high) begin
+      end else if (value_write_high[entry]) begin
         value_high_q[entry] <= access_write_data;
       end
     end
@@ -253,6 +265,9 @@ module rnm_registers
       dsp_const_value_q <= set_valid ? {value_high_q[ctrl_entry], value_low_q[ctrl_entry]} : '0;
     end
   end
+
+  // check the decode that the per-entry write enables rely on
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot(value_select));
 
   assign idiom_enable = idiom_enable_q;
   assign const_valid = const_valid_q;
