@@ -42,8 +42,8 @@ Each run that decided something has a record in this folder. Figures are at SS u
      - -
      - -
      - about 13,600 + 7,960
-   * - ``place-s7-recovery`` (pipeline change, not landed)
-     - work tree
+   * - ``place-s7-recovery`` (pipeline change)
+     - 7c83a92
      - detailed placement
      - -40.5
      - -1.4
