@@ -154,7 +154,7 @@ check-floorplan-bad:
 # which are rewritten only when a checksum changes, so that a stage runs again only when the content
 # of one of its inputs has changed.
 
-.PHONY: cts route eco gds views final check-stack check-slvt check-clock check-stack-bad check-slvt-bad \
+.PHONY: cts route eco gds views final check-stack check-slvt check-clock check-route check-route-bad check-stack-bad check-slvt-bad \
         check-clock-bad
 
 # Skew allowed between any two registers of a clock (ps), which keeps the port registers close to
@@ -261,6 +261,9 @@ check-stack: $(FINAL_GDS)
 check-slvt: $(FINAL_DB)
 	python3 scripts/check_slvt.py $(FINAL_DEF) $(LAYOUT_LEFS:%=--lef %) 2>&1 | tee $(BUILD)/final/check_slvt.log
 
+check-route: $(FINAL_DB)
+	python3 scripts/check_route.py $(BUILD)/final/finish.log 2>&1 | tee $(BUILD)/final/check_route.log
+
 check-clock: $(FINAL_DB)
 	CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(BUILD)/final/$(TOP).spef CHECK_SDC=$(SDC_FILE) \
 	    $(OPENROAD) scripts/check_clock.tcl 2>&1 | tee $(BUILD)/final/check_clock.log
@@ -283,6 +286,10 @@ check-stack-bad:
 check-slvt-bad:
 	mkdir -p $(BUILD)/check_bad
 	$(call expect_failures,slvt_bad,python3 scripts/check_slvt.py tests/cases/slvt_bad.def $(LAYOUT_LEFS:%=--lef %))
+
+check-route-bad:
+	mkdir -p $(BUILD)/check_bad
+	$(call expect_failures,route_bad,python3 scripts/check_route.py tests/cases/route_bad.log)
 
 check-clock-bad:
 	mkdir -p $(BUILD)/check_bad

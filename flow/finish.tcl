@@ -23,6 +23,23 @@ while {[gets $report line] >= 0} {
 close $report
 puts "finish: $markers markers left by the detailed router"
 
+# count signal nets that have pins to join and no wire
+set unrouted 0
+set signal_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        continue
+    }
+    incr signal_nets
+    if {[$net getWire] eq "NULL"} {
+        incr unrouted
+    }
+}
+puts "finish: $unrouted of $signal_nets signal nets have no wire"
+
 # Write the database and the DEF before extraction, which drops the router's patches.
 write_stage $::env(STAGE)
 

@@ -51,6 +51,17 @@ step floorplan_bad make check-floorplan-bad
 # constraints and taps on the placed DEF
 step signoff_early signoff run signoff/goatfish_rnm.toml --early build/place/goatfish_rnm.def --out build/signoff/ci_early
 
+# full-size flow on through the clock tree, routing and the GDS
+step route make final
+step route_check make check-route
+step route_bad make check-route-bad
+
+# own measurements of the routed layout, and their bad inputs
+step stack_check make check-stack
+step slvt_check make check-slvt
+step clock_check make check-clock
+step own_checks_bad make check-stack-bad check-slvt-bad check-clock-bad
+
 echo "ci: listed misses: ${misses[*]:-none}"
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
