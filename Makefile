@@ -6,6 +6,7 @@ SHELL := /bin/bash
 .PHONY: all tech check-tech synth floorplan place clean
 
 include tools/tools.mk
+include tools/checks.mk
 
 export BUILD_DIR := build
 BUILD := $(BUILD_DIR)
@@ -288,6 +289,25 @@ check-clock-bad:
 	mkdir -p $(BUILD)/check_bad
 	$(call expect_failures,clock_bad,CHECK_DEF=tests/cases/clock_bad.def CHECK_SPEF= \
 	    CHECK_SDC=tests/cases/clock_bad.sdc $(OPENROAD) scripts/check_clock.tcl)
+
+# ---------------------------------------------------------------- scan shift check
+# It reads a netlist of any stage (default: placement) and fails if it is missing.
+
+.PHONY: check-scan check-scan-bad
+
+NETLIST ?= $(BUILD)/place/$(TOP).v
+CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+
+check-scan:
+	mkdir -p $(BUILD)/check_scan
+	python3 scripts/check_scan.py $(NETLIST) --cells $(CELL_MODELS) $(SRAMS:%=--macro macros/%.sv) \
+	    --sim '$(CHECK_GATE_SIM)' --work $(BUILD)/check_scan 2>&1 | tee $(BUILD)/check_scan/check_scan.log
+
+check-scan-bad:
+	mkdir -p $(BUILD)/check_bad
+	python3 tests/cases/scan_bad_netlist.py $(BUILD)/check_bad/scan_bad.v
+	$(call expect_failures,scan_bad,python3 scripts/check_scan.py $(BUILD)/check_bad/scan_bad.v \
+	    --cells $(CELL_MODELS) --sim '$(CHECK_GATE_SIM)' --work $(BUILD)/check_bad/scan_bad)
 
 # ---------------------------------------------------------------- housekeeping
 
