@@ -290,13 +290,15 @@ check-clock-bad:
 	$(call expect_failures,clock_bad,CHECK_DEF=tests/cases/clock_bad.def CHECK_SPEF= \
 	    CHECK_SDC=tests/cases/clock_bad.sdc $(OPENROAD) scripts/check_clock.tcl)
 
-# ---------------------------------------------------------------- scan shift check
-# It reads a netlist of any stage (default: placement) and fails if it is missing.
+# ---------------------------------------------------------------- scan shift and reset X checks
+# Both read a netlist of any stage (default: placement) and fail if it is missing.
 
-.PHONY: check-scan check-scan-bad
+.PHONY: check-scan check-scan-bad check-xprop check-xprop-bad
 
 NETLIST ?= $(BUILD)/place/$(TOP).v
 CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+XPROP_SOURCES = --rtl $(RTL_FILES) --rtl-cell tb/cells/ICGx1_ASAP7_75t_L.sv $(SRAMS:%=--macro macros/%.sv) \
+                --bench tests/xprop_tb.sv --rtl-sim '$(CHECK_RTL_SIM)'
 
 check-scan:
 	mkdir -p $(BUILD)/check_scan
@@ -308,6 +310,16 @@ check-scan-bad:
 	python3 tests/cases/scan_bad_netlist.py $(BUILD)/check_bad/scan_bad.v
 	$(call expect_failures,scan_bad,python3 scripts/check_scan.py $(BUILD)/check_bad/scan_bad.v \
 	    --cells $(CELL_MODELS) --sim '$(CHECK_GATE_SIM)' --work $(BUILD)/check_bad/scan_bad)
+
+check-xprop:
+	mkdir -p $(BUILD)/check_xprop
+	python3 scripts/check_xprop.py $(XPROP_SOURCES) --netlist $(NETLIST) --cells $(CELL_MODELS) \
+	    --gate-sim '$(CHECK_GATE_SIM)' --work $(BUILD)/check_xprop 2>&1 | tee $(BUILD)/check_xprop/check_xprop.log
+
+check-xprop-bad:
+	mkdir -p $(BUILD)/check_bad
+	$(call expect_failures,xprop_bad,python3 scripts/check_xprop.py $(XPROP_SOURCES) \
+	    --swap rtl/rnm_decode_buffer.sv=tests/cases/xprop_bad_decode_buffer.sv --work $(BUILD)/check_bad/xprop_bad)
 
 # ---------------------------------------------------------------- housekeeping
 
