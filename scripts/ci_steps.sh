@@ -62,6 +62,11 @@ step slvt_check make check-slvt
 step clock_check make check-clock
 step own_checks_bad make check-stack-bad check-slvt-bad check-clock-bad
 
+# scan shift through every chain and no unknown control output after reset, on the routed netlist
+step scan_check make check-scan NETLIST=build/final/goatfish_rnm.v
+step xprop_check make check-xprop NETLIST=build/final/goatfish_rnm.v
+step sim_checks_bad make check-scan-bad check-xprop-bad
+
 echo "ci: listed misses: ${misses[*]:-none}"
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
