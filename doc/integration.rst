@@ -14,9 +14,9 @@ The block is an L: a square box with its north-east quarter removed, where decod
    * - Edge
      - Pins
    * - notch, west-facing
-     - decode slots 0 to 3
+     - decode slots 0 to 2
    * - notch, north-facing
-     - decode slots 4 to 6
+     - decode slots 3 to 6
    * - notch corner
      - ``dec_valid``, ``dec_ready``
    * - south

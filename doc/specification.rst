@@ -42,10 +42,10 @@ Units
      - Contents
    * - decode buffer
      - ``rnm_decode_buffer``
-     - register D, two group entries, the upper-bit sum check of every pair of immediates, ``dec_ready`` flop
+     - register D, two group entries, the upper-bit sum check of every pair of immediates that enter on the same notch edge, ``dec_ready`` flop
    * - stage I
      - ``rnm_stage_i``
-     - idiom detector, constant compare (match bits), in-group dependence matrix, producer select, fold check completed with the low ten bits, register I
+     - idiom detector, constant compare (match bits), in-group dependence matrix, producer select, upper-bit sum check of the pairs across the two notch edges, fold check completed with the low ten bits, register I
    * - stage F
      - ``rnm_stage_f``
      - inline fold value, constant index encode, allocation count and bank select, one-hot map-read selects, checkpoint and group number, register F
@@ -89,7 +89,7 @@ A group moves through four registers. Each stage holds its group until the next 
      - Loaded with
      - Logic before it
    * - D
-     - the decode group (two entries), with two bits per pair of immediates that tell whether bits 10 to 63 of their sum are all zeros or all ones
+     - the decode group (two entries), with two bits per pair of immediates from one notch edge that tell whether bits 10 to 63 of their sum are all zeros or all ones
      - the per-bit sum check; the data are written into a free entry in every cycle and ``dec_valid`` drives only the valid bits
    * - I
      - idiom kind and value per slot, the 16 constant match bits, each source's and destination's producer slot, each add-immediate's fold fit and zero bits
@@ -227,13 +227,13 @@ The outline is a square bounding box with its north-east quarter removed. The no
    * - Region
      - Contents
    * - north-west arm
-     - checkpoint SRAMs in columns against the north and west edges, pins toward the map; decode slots 0 to 3 along the notch edge with their D register and stage I logic
+     - checkpoint SRAMs in columns against the north and west edges, pins toward the map; decode slots 0 to 2 along the notch edge with their D register and stage I logic
    * - south-east arm
-     - history SRAMs against the east edge, pins facing west; decode slots 4 to 6 along the notch edge with their D register and stage I logic
+     - history SRAMs against the east edge, pins facing west; decode slots 3 to 6 along the notch edge with their D register and stage I logic
    * - south-west quadrant
      - map table and resolver at the inner corner, free-list banks between the commit pins and stage F, AHB bridge and synchronizers at the west edge, register R along the south edge
 
-Decode slots 0 to 3 enter on the notch's west-facing edge and slots 4 to 6 on its north-facing edge, with ``dec_valid`` and ``dec_ready`` at the corner. Dispatch leaves along the south edge in slot order. Commit, flush, AHB-Lite, clocks, resets and scan are on the west edge.
+Decode slots 0 to 2 (the lower ``SLOTS``/2, rounded down) enter on the notch's west-facing edge and slots 3 to 6 on its north-facing edge, with ``dec_valid`` and ``dec_ready`` nearest the corner. A pair of immediates from the two edges is checked for folding only after register D, in stage I, so that no decode input crosses to the other arm before its first register. Dispatch leaves along the south edge in slot order. Commit, flush, AHB-Lite, clocks, resets and scan are on the west edge.
 
 Budgets
 -------

@@ -102,6 +102,10 @@ set halo [expr {4 * $row_height}]
 # Inset the core by the same four rows, which keeps the cells clear of the pin shapes and their vias.
 set margin [expr {4 * $row_height}]
 
+# Leave two rows between macros stacked in a column. Their lowest pins lie 48 nm above the bottom
+# edge, and the wire into such a pin breaks M4 spacing to an abutting macro's obstruction.
+set stack_gap [expr {2 * $row_height}]
+
 # Columns of macros stand one halo, one hold strip and another halo apart, the strip on the pin side.
 set checkpoint_pitch [expr {$checkpoint_width + 2 * $halo + $checkpoint_strip}]
 set bank_pitch [expr {$bank_width + 2 * $halo + $bank_strip}]
@@ -123,8 +127,9 @@ set scan_flop [[ord::get_db] findMaster SDFHx1_ASAP7_75t_L]
 set register_area [expr {$decode_bits * [um [$scan_flop getWidth]] * [um [$scan_flop getHeight]] / $utilization}]
 set register_strip [expr {$register_area / (4 * $checkpoint_height)}]
 set arm_for_macros [expr {3 * $checkpoint_pitch + $register_strip + 2 * $margin}]
-set arm_for_history [expr {2 * $history_height + 2 * $margin}]
-set side_for_macros [expr {2 * max($arm_for_macros, $arm_for_history, 4 * $checkpoint_height + 2 * $margin)}]
+set arm_for_history [expr {2 * $history_height + $stack_gap + 2 * $margin}]
+set column_height [expr {4 * $checkpoint_height + 3 * $stack_gap}]
+set side_for_macros [expr {2 * max($arm_for_macros, $arm_for_history, $column_height + 2 * $margin)}]
 if {$side_for_macros > $box_side} {
     puts [format "floorplan: the macros set the box (%.1f um against %.1f um at 56%%)" $side_for_macros $box_side]
     set box_side $side_for_macros
@@ -180,10 +185,10 @@ proc place_column {insts x edge orient direction} {
         lassign [master_size $inst] width height
         if {$direction eq "down"} {
             place_on_track $inst $x [expr {$y - $height}] $orient down
-            set y [um [[$inst getBBox] yMin]]
+            set y [expr {[um [[$inst getBBox] yMin]] - $::stack_gap}]
         } else {
             place_on_track $inst $x $y $orient up
-            set y [um [[$inst getBBox] yMax]]
+            set y [expr {[um [[$inst getBBox] yMax]] + $::stack_gap}]
         }
     }
 }
@@ -211,7 +216,7 @@ source [file join [file dirname [info script]] pins.tcl]
 # Free list: two columns of four, pins east towards stage F, centred half way between the west
 # edge and the inner corner and level with the commit pins.
 set free_list_width [expr {$bank_pitch + $bank_width}]
-set free_list_height [expr {4 * $bank_height}]
+set free_list_height [expr {4 * $bank_height + 3 * $stack_gap}]
 set x [expr {$quadrant / 2 - $free_list_width / 2}]
 set top [expr {min($commit_centre + $free_list_height / 2, $quadrant)}]
 set top [expr {max($top, $low + $free_list_height)}]

@@ -99,18 +99,21 @@ set dispatch_fields {dsp_slot_valid dsp_src_tag dsp_dst_valid dsp_dst_tag dsp_ol
 set dispatch_group {dsp_valid dsp_ready dsp_group dsp_ckpt_valid dsp_ckpt dsp_const_valid dsp_const_reg
     dsp_const_value}
 
-# Decode slots run round the notch, packed from its corner: the handshake at the corner, slots 3 down
-# to 0 northwards on its west-facing edge, slots 4 to 7 eastwards on its north-facing edge.
+# Decode slots run round the notch, packed from near its corner: the handshake nearest the corner,
+# the lower half of the slots, highest first, northwards on its west-facing edge, the upper half
+# eastwards on its north-facing edge. The first pins stand 16 rows back from the corner. Wires from both edges turn into the few
+# gcells inside the corner, and pins packed right up to it left the detailed router a knot there.
+set corner_clearance [expr {16 * $row_height}]
 set pins [bus_pins {dec_valid dec_ready}]
 for {set slot [expr {$slots / 2 - 1}]} {$slot >= 0} {incr slot -1} {
     lappend pins {*}[slot_pins $decode_fields $slot]
 }
-place_edge_pins "decode 0-3" $pins M4 y $quadrant -1 [expr {$quadrant + $margin}] [expr {$side - $margin}] start
+place_edge_pins "decode 0-3" $pins M4 y $quadrant -1 [expr {$quadrant + $corner_clearance}] [expr {$side - $margin}] start
 set pins {}
 for {set slot [expr {$slots / 2}]} {$slot < $slots} {incr slot} {
     lappend pins {*}[slot_pins $decode_fields $slot]
 }
-place_edge_pins "decode 4-7" $pins M5 x $quadrant -1 [expr {$quadrant + $margin}] [expr {$side - $margin}] start
+place_edge_pins "decode 4-7" $pins M5 x $quadrant -1 [expr {$quadrant + $corner_clearance}] [expr {$side - $margin}] start
 
 # Dispatch runs eastwards along the south edge in slot order, the group's own ports in the middle,
 # and stops short of the history macros.

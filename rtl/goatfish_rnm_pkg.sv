@@ -48,6 +48,26 @@ package goatfish_rnm_pkg;
   localparam int CODE_W = 6;
   localparam int WORD_W = REGS_PER_WORD * PREG_W + CODE_W;
 
+  // Test bits 10 to 63 of a sum for all zeros and all ones without a carry
+  // chain. Where the sum is all zeros the carry into each bit is the OR of the
+  // two bits below it, and where it is all ones their AND, so every bit is
+  // checked on its own. Stage I completes both tests with the low ten bits.
+  function automatic logic [1:0] fold_upper_check(input logic [IMM_W-1:0] addend, input logic [IMM_W-1:0] immediate);
+    logic [IMM_W-1:0] half;
+    logic [IMM_W-1:0] both;
+    logic [IMM_W-1:0] either;
+    half = addend ^ immediate;
+    both = addend & immediate;
+    either = addend | immediate;
+    return {&(half[IMM_W-1:10] ~^ either[IMM_W-2:9]), &(half[IMM_W-1:10] ^ both[IMM_W-2:9])};
+  endfunction
+
+  // Tell whether two slots enter on the same notch edge. The lower half of
+  // the slots enters on the west-facing edge, the rest on the north-facing one.
+  function automatic bit same_arm(input int slots, input int later, input int earlier);
+    return (later < slots / 2) == (earlier < slots / 2);
+  endfunction
+
   // AHB register map (byte addresses)
   localparam logic [11:0] ADDR_STATUS = 12'h000;
   localparam logic [11:0] ADDR_IDIOM_EN = 12'h004;

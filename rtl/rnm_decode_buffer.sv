@@ -47,26 +47,10 @@ module rnm_decode_buffer
     return later * (later - 1) / 2 + earlier;
   endfunction
 
-  // Test bits 10 to 63 of a sum for all zeros and all ones without a carry
-  // chain. Where the sum is all zeros the carry into each bit is the OR of the
-  // two bits below it, and where it is all ones their AND, so every bit is
-  // checked on its own. Stage I completes both tests with the low ten bits.
-  function automatic logic [1:0] upper_check(input logic [IMM_W-1:0] addend, input logic [IMM_W-1:0] immediate);
-    logic [IMM_W-1:0] half;
-    logic [IMM_W-1:0] both;
-    logic [IMM_W-1:0] either;
-    half = addend ^ immediate;
-    both = addend & immediate;
-    either = addend | immediate;
-    return {&(half[IMM_W-1:10] ~^ either[IMM_W-2:9]), &(half[IMM_W-1:10] ^ both[IMM_W-2:9])};
-  endfunction
-
   logic [SLOT_W-1:0] entry [2][SLOTS];
   logic [SLOT_W-1:0] head_word [SLOTS];
   logic [PAIRS-1:0]  upper_zero;
   logic [PAIRS-1:0]  upper_ones;
-  logic [PAIRS-1:0]  entry_upper_zero [2];
-  logic [PAIRS-1:0]  entry_upper_ones [2];
   logic              write_pointer;
   logic [SLOTS:0]    read_pointer;
   logic              occupied;
@@ -77,17 +61,23 @@ module rnm_decode_buffer
   logic              full_next;
   logic              dec_ready_q;
 
-  // Check the upper bits of the sum of every pair of immediates on the way
-  // in, so that the fold check in stage I starts at a 10-bit add. The writer's
-  // value is its immediate for a move immediate and 0 otherwise.
+  // Check the upper bits of the sum of every pair of immediates from one arm
+  // on the way in, so that the fold check in stage I starts at a 10-bit add.
+  // The writer's value is its immediate for a move immediate and 0 otherwise.
+  // Pairs across the arms are checked in stage I, so that no input crosses to
+  // the other arm before its first register.
   always_comb begin
+    upper_zero = '0;
+    upper_ones = '0;
     for (int s = 1; s < SLOTS; s++) begin
       for (int t = 0; t < s; t++) begin
-        logic [1:0] pair_check;
-        logic [1:0] alone_check;
-        pair_check = upper_check(dec_imm[t*IMM_W +: IMM_W], dec_imm[s*IMM_W +: IMM_W]);
-        alone_check = upper_check('0, dec_imm[s*IMM_W +: IMM_W]);
-        {upper_zero[pair(s, t)], upper_ones[pair(s, t)]} = dec_op[t*OP_W +: OP_W] == OP_MOVI ? pair_check : alone_check;
+        if (same_arm(SLOTS, s, t)) begin
+          logic [1:0] pair_check;
+          logic [1:0] alone_check;
+          pair_check = fold_upper_check(dec_imm[t*IMM_W +: IMM_W], dec_imm[s*IMM_W +: IMM_W]);
+          alone_check = fold_upper_check('0, dec_imm[s*IMM_W +: IMM_W]);
+          {upper_zero[pair(s, t)], upper_ones[pair(s, t)]} = dec_op[t*OP_W +: OP_W] == OP_MOVI ? pair_check : alone_check;
+        end
       end
     end
   end
@@ -106,13 +96,28 @@ module rnm_decode_buffer
                          dec_op[s*OP_W +: OP_W], dec_slot_valid[s]};
       end
     end
-    if (!full && !write_pointer) begin
-      entry_upper_zero[0] <= upper_zero;
-      entry_upper_ones[0] <= upper_ones;
-    end
-    if (!full && write_pointer) begin
-      entry_upper_zero[1] <= upper_zero;
-      entry_upper_ones[1] <= upper_ones;
+  end
+
+  // hold the checks of the pairs within one arm
+  for (genvar s = 1; s < SLOTS; s++) begin : g_later
+    for (genvar t = 0; t < s; t++) begin : g_earlier
+      if (same_arm(SLOTS, s, t)) begin : g_same_arm
+        logic [1:0] check_q [2];
+
+        always_ff @(posedge clk) begin
+          if (!full && !write_pointer) begin
+            check_q[0] <= {upper_zero[pair(s, t)], upper_ones[pair(s, t)]};
+          end
+          if (!full && write_pointer) begin
+            check_q[1] <= {upper_zero[pair(s, t)], upper_ones[pair(s, t)]};
+          end
+        end
+
+        assign {head_upper_zero[pair(s, t)], head_upper_ones[pair(s, t)]} = read_pointer[SLOTS] ? check_q[1] : check_q[0];
+      end else begin : g_cross_arm
+        assign head_upper_zero[pair(s, t)] = 1'b0;
+        assign head_upper_ones[pair(s, t)] = 1'b0;
+      end
     end
   end
 
@@ -173,9 +178,6 @@ module rnm_decode_buffer
        head_slot_valid[s]} = head_word[s];
     end
   end
-
-  assign head_upper_zero = read_pointer[SLOTS] ? entry_upper_zero[1] : entry_upper_zero[0];
-  assign head_upper_ones = read_pointer[SLOTS] ? entry_upper_ones[1] : entry_upper_ones[0];
 
   assign head_valid = occupied;
 

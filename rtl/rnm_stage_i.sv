@@ -207,7 +207,8 @@ module rnm_stage_i
   // Finish the sum check of every pair with the low ten bits and the carry
   // into bit 9, then select the check of each add-immediate's writer. A sum
   // is zero when its upper bits are and each low half sum equals the OR of
-  // the two bits below it.
+  // the two bits below it. The decode buffer checks the upper bits of pairs
+  // within one arm; pairs across the arms are checked here.
   always_comb begin
     fold_fits = '0;
     fold_zero = '0;
@@ -218,15 +219,24 @@ module rnm_stage_i
         logic [9:0] half;
         logic [9:0] either;
         logic [9:0] low;
+        logic       upper_zero;
+        logic       upper_ones;
         logic       fits;
         logic       sum_zero;
+        if (same_arm(SLOTS, s, t)) begin
+          upper_zero = head_upper_zero[pair(s, t)];
+          upper_ones = head_upper_ones[pair(s, t)];
+        end else begin
+          {upper_zero, upper_ones} = fold_upper_check(is_movi[t] ? head_imm[t*IMM_W +: IMM_W] : '0,
+                                                      head_imm[s*IMM_W +: IMM_W]);
+        end
         addend = is_movi[t] ? head_imm[t*IMM_W +: 10] : '0;
         immediate = head_imm[s*IMM_W +: 10];
         half = addend ^ immediate;
         either = addend | immediate;
         low = {1'b0, addend[8:0]} + {1'b0, immediate[8:0]};
-        fits = (head_upper_zero[pair(s, t)] & (half[9] == low[9])) | (head_upper_ones[pair(s, t)] & (half[9] != low[9]));
-        sum_zero = head_upper_zero[pair(s, t)] & ~half[0] & (&(half[9:1] ~^ either[8:0]));
+        fits = (upper_zero & (half[9] == low[9])) | (upper_ones & (half[9] != low[9]));
+        sum_zero = upper_zero & ~half[0] & (&(half[9:1] ~^ either[8:0]));
         fold_fits[s] = fold_fits[s] | (src_producer[pair(s, t)] & fits);
         fold_zero[s] = fold_zero[s] | (src_producer[pair(s, t)] & sum_zero);
       end
