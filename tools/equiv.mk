@@ -1,0 +1,59 @@
+# Equivalence of a netlist to the RTL
+
+.PHONY: equiv equiv-bad
+
+# netlist of any stage, such as build/synth, build/place or build/final
+NETLIST ?= $(BUILD)/place/$(TOP).v
+EQUIV_STAGE = $(notdir $(patsubst %/,%,$(dir $(NETLIST))))
+EQUIV_WALL_S ?= 900
+EQUIV_THREADS ?= $(THREADS)
+EQUIV_REF = gatesyn ref
+EQUIV_RUN = eqcheck --config
+
+# eqcheck refuses a path through a symbolic link, and build is one, so it runs in the real folder.
+EQUIV_ROOT = $(or $(realpath $(BUILD)),$(error equiv: no build folder $(BUILD)))/equiv
+
+# Check NETLIST in build/equiv/$(1), the copy made with netlist_copy.py options $(2), and judge the
+# report with equiv_result.py options $(3). The inputs lie in in/, because eqcheck refuses inputs in
+# its working folder.
+define equiv_run
+	@test -f $(NETLIST) || { echo "equiv: FAIL: no netlist $(NETLIST)"; exit 1; }
+	@test -d $(SYNTH_DIR)/stages || { echo "equiv: FAIL: no $(SYNTH_DIR)/stages from synthesis"; exit 1; }
+	rm -rf $(EQUIV_ROOT)/$(1)
+	mkdir -p $(EQUIV_ROOT)/$(1)/in
+	@echo "equiv: $(NETLIST) against the RTL in $(EQUIV_ROOT)/$(1)"
+
+	# reference from the RTL, without the scan outputs, which the RTL ties low
+	@echo "equiv: reference from $(words $(RTL_FILES)) RTL files at SLOTS=$(SLOTS)"
+	@$(EQUIV_REF) --top $(TOP) -G SLOTS=$(SLOTS) $(RTL_INCLUDES:%=-I %) $(SYNTH_LIBS:%=--lib %) \
+	    --remove-port scan_out --findings $(EQUIV_ROOT)/$(1)/findings.txt -o $(EQUIV_ROOT)/$(1)/in/ref.v \
+	    $(RTL_FILES) 2>&1 | tee $(EQUIV_ROOT)/$(1)/ref.log
+	@grep -v -E '^(wire|memory|module|file) ' $(EQUIV_ROOT)/$(1)/findings.txt | sed 's/^/equiv: reference finding: /' || true
+
+	# netlist copy with scan_out internal, and synthesis stages as hints
+	python3 scripts/netlist_copy.py $(NETLIST) $(EQUIV_ROOT)/$(1)/in/net.v --internal scan_out $(2) \
+	    | tee $(EQUIV_ROOT)/$(1)/netlist_copy.log
+	cp -r -l $(SYNTH_DIR)/stages $(EQUIV_ROOT)/$(1)/in/stages
+
+	# job
+	@{ cat tools/equiv.yaml; \
+	  echo "liberty_files: [$$(echo $(SYNTH_LIBS) | sed 's/ /, /g')]"; \
+	  echo "threads: $(EQUIV_THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_S)"; } > $(EQUIV_ROOT)/$(1)/job.yaml
+
+	# The outer time-out only catches a run that overstays its own budget by five minutes.
+	@echo "equiv: checking with a budget of $(EQUIV_WALL_S) s on $(EQUIV_THREADS) threads"
+	@status=0; \
+	( cd $(EQUIV_ROOT)/$(1) && timeout $$(( $(EQUIV_WALL_S) + 300 )) $(EQUIV_RUN) job.yaml ) 2>&1 \
+	    | tee $(EQUIV_ROOT)/$(1)/run.log || status=$$?; \
+	python3 tools/equiv_result.py $(EQUIV_ROOT)/$(1)/report.json $$status $(3)
+endef
+
+equiv:
+	$(call equiv_run,$(EQUIV_STAGE),,--expect equal)
+
+# One cell of the netlist changes function, as tests/cases/equiv_bad.swap says, and the check must
+# find it.
+equiv-bad:
+	$(call equiv_run,$(EQUIV_STAGE)_bad,--swap tests/cases/equiv_bad.swap,--expect different \
+	    --suspect $$(sed -n 's/^netlist_copy: \([^ ]*\) changed from .*/\1/p' $(EQUIV_ROOT)/$(EQUIV_STAGE)_bad/netlist_copy.log))
