@@ -289,6 +289,11 @@ check-clock-bad:
 	$(call expect_failures,clock_bad,CHECK_DEF=tests/cases/clock_bad.def CHECK_SPEF= \
 	    CHECK_SDC=tests/cases/clock_bad.sdc $(OPENROAD) scripts/check_clock.tcl)
 
+# ---------------------------------------------------------------- equivalence
+# make equiv proves NETLIST (default build/place/goatfish_rnm.v) equal to the RTL with scan off.
+
+include tools/equiv.mk
+
 # ---------------------------------------------------------------- housekeeping
 
 clean:
