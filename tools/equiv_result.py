@@ -13,8 +13,8 @@ def summarize(report, exit_code):
     print(f"equiv: {report['verdict']} (exit {exit_code}) in {resources['wall_s']:.0f} s, "
           f"peak {resources['peak_rss_mb']} MB")
     print(f"equiv: {comparison['compare_points_compared']} of {comparison['compare_points_comparable']} points "
-          f"compared: {counted['outputs_compared']} outputs, {counted['box_pins_compared']} SRAM pins")
-    print(f"equiv: {counted['stores'][0]} register bits in the RTL, {counted['stores'][1]} in the netlist, "
+          f"compared: {counted['outputs_compared']} outputs, {counted['box_pins_compared']} SRAM input pins")
+    print(f"equiv: {counted['stores'][0]} stored bits in the RTL, {counted['stores'][1]} in the netlist, "
           f"instances dropped {counted['instances_dropped'][0]} and {counted['instances_dropped'][1]}")
     for assumption in report["assumes"]:
         print(f"equiv: assumes {assumption}")
@@ -44,7 +44,7 @@ def rejected(report, exit_code, suspect):
         return f"the verdict is {report['verdict']}"
     if report["comparison"]["differences_found"] < 1:
         return "no difference is listed"
-    if suspect and suspect not in report["why"]:
+    if suspect and f"suspect cell {suspect} " not in report["why"] + " ":
         return f"the changed cell {suspect} is not named as the suspect"
     return ""
 
