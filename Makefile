@@ -328,6 +328,11 @@ check-xprop-bad:
 	$(call expect_failures,xprop_bad,python3 scripts/check_xprop.py $(XPROP_SOURCES) \
 	    --swap rtl/rnm_decode_buffer.sv=tests/cases/xprop_bad_decode_buffer.sv --work $(BUILD)/check_bad/xprop_bad)
 
+# ---------------------------------------------------------------- equivalence
+# make equiv proves NETLIST (default build/place/goatfish_rnm.v) equal to the RTL with scan off.
+
+include tools/equiv.mk
+
 # ---------------------------------------------------------------- housekeeping
 
 clean:
