@@ -325,8 +325,9 @@ check-xprop:
 
 check-xprop-bad:
 	mkdir -p $(BUILD)/check_bad
+	python3 tests/cases/xprop_bad_decode_buffer.py rtl/rnm_decode_buffer.sv $(BUILD)/check_bad/xprop_bad_decode_buffer.sv
 	$(call expect_failures,xprop_bad,python3 scripts/check_xprop.py $(XPROP_SOURCES) \
-	    --swap rtl/rnm_decode_buffer.sv=tests/cases/xprop_bad_decode_buffer.sv --work $(BUILD)/check_bad/xprop_bad)
+	    --swap rtl/rnm_decode_buffer.sv=$(BUILD)/check_bad/xprop_bad_decode_buffer.sv --work $(BUILD)/check_bad/xprop_bad)
 
 # ---------------------------------------------------------------- equivalence
 # make equiv proves NETLIST (default build/place/goatfish_rnm.v) equal to the RTL with scan off.

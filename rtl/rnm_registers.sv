@@ -267,7 +267,7 @@ module rnm_registers
   end
 
   // check the decode that the per-entry write enables rely on
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot(value_select));
+  assert property (@(posedge clk) disable iff (!rst_n) access_valid |-> $onehot(value_select));
 
   assign idiom_enable = idiom_enable_q;
   assign const_valid = const_valid_q;

@@ -67,6 +67,10 @@ step scan_check make check-scan NETLIST=build/final/goatfish_rnm.v
 step xprop_check make check-xprop NETLIST=build/final/goatfish_rnm.v
 step sim_checks_bad make check-scan-bad check-xprop-bad
 
+# equivalence of the last netlist of the flow to the RTL, and the check's bad input
+step equiv make equiv NETLIST=build/final/goatfish_rnm.v
+step equiv_bad make equiv-bad
+
 echo "ci: listed misses: ${misses[*]:-none}"
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
