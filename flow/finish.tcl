@@ -12,16 +12,27 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 check_placement -verbose
 
-# count the router's markers
+# Count the router's markers, and those on the notch edges apart. The router takes the notch for an
+# obstruction, so every port shape that touches a notch edge is a spacing marker there.
+set die [$block getDieArea]
+set inner_x [expr {([$die xMax] / 2) / double([$block getDbUnitsPerMicron])}]
+set inner_y [expr {([$die yMax] / 2) / double([$block getDbUnitsPerMicron])}]
 set markers 0
+set notch_markers 0
 set report [open $::env(ROUTE_DIR)/drc.rpt]
 while {[gets $report line] >= 0} {
     if {[string match "violation type:*" $line]} {
         incr markers
     }
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+        if {($x0 <= $inner_x && $x1 >= $inner_x && $y0 >= $inner_y) || ($y0 <= $inner_y && $y1 >= $inner_y && $x0 >= $inner_x)} {
+            incr notch_markers
+        }
+    }
 }
 close $report
 puts "finish: $markers markers left by the detailed router"
+puts "finish: $notch_markers of them on the notch edges"
 
 # count signal nets that have pins to join and no wire
 set unrouted 0

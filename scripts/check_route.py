@@ -6,6 +6,7 @@ import re
 import sys
 
 MARKERS = re.compile(r"^finish: (\d+) markers left by the detailed router$")
+NOTCH = re.compile(r"^finish: (\d+) of them on the notch edges$")
 UNROUTED = re.compile(r"^finish: (\d+) of (\d+) signal nets have no wire$")
 SLACK = re.compile(r"^finish: (SS|FF) setup WNS (-?[\d.]+) ps, TNS (-?[\d.]+) ps; hold WNS (-?[\d.]+) ps, TNS (-?[\d.]+) ps$")
 
@@ -24,6 +25,7 @@ def main():
     print(f"check_route: read {options.log}, {len(lines)} lines")
 
     markers = None
+    notch = None
     unrouted = None
     slack = {}
     for line in lines:
@@ -31,6 +33,8 @@ def main():
             continue
         if found := MARKERS.match(line):
             markers = int(found.group(1))
+        elif found := NOTCH.match(line):
+            notch = int(found.group(1))
         elif found := UNROUTED.match(line):
             unrouted = (int(found.group(1)), int(found.group(2)))
         elif found := SLACK.match(line):
@@ -47,10 +51,10 @@ def main():
             faults += 1
 
     # router markers and unrouted nets
-    if markers is None:
+    if markers is None or notch is None:
         judge("markers", False, "no marker count in the log")
     else:
-        judge("markers", markers == 0, f"{markers} markers left by the detailed router")
+        judge("markers", markers == 0, f"{markers} markers left by the detailed router, {notch} of them on the notch edges")
     if unrouted is None:
         judge("unrouted", False, "no count of unrouted nets in the log")
     else:
