@@ -155,7 +155,7 @@ check-floorplan-bad:
 # which are rewritten only when a checksum changes, so that a stage runs again only when the content
 # of one of its inputs has changed.
 
-.PHONY: cts route eco gds views final check-stack check-slvt check-clock check-route check-route-bad check-stack-bad check-slvt-bad \
+.PHONY: cts route eco gds views final check-stack check-slvt check-clock check-route check-route-notch check-route-bad check-stack-bad check-slvt-bad \
         check-clock-bad
 
 # Skew allowed between any two registers of a clock (ps), which keeps the port registers close to
@@ -265,6 +265,9 @@ check-slvt: $(FINAL_DB)
 check-route: $(FINAL_DB)
 	python3 scripts/check_route.py $(BUILD)/final/finish.log 2>&1 | tee $(BUILD)/final/check_route.log
 
+check-route-notch: $(FINAL_DB)
+	python3 scripts/check_route.py --notch $(BUILD)/final/finish.log 2>&1 | tee $(BUILD)/final/check_route_notch.log
+
 check-clock: $(FINAL_DB)
 	CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(BUILD)/final/$(TOP).spef CHECK_SDC=$(SDC_FILE) \
 	    $(OPENROAD) scripts/check_clock.tcl 2>&1 | tee $(BUILD)/final/check_clock.log
@@ -291,6 +294,7 @@ check-slvt-bad:
 check-route-bad:
 	mkdir -p $(BUILD)/check_bad
 	$(call expect_failures,route_bad,python3 scripts/check_route.py tests/cases/route_bad.log)
+	$(call expect_failures,route_notch_bad,python3 scripts/check_route.py --notch tests/cases/route_bad.log)
 
 check-clock-bad:
 	mkdir -p $(BUILD)/check_bad

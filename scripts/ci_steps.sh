@@ -54,6 +54,7 @@ step signoff_early signoff run signoff/goatfish_rnm.toml --early build/place/goa
 # full-size flow on through the clock tree, routing and the GDS
 step route make final
 step route_check make check-route
+step route_notch make check-route-notch
 step route_bad make check-route-bad
 
 # own measurements of the routed layout, and their bad inputs
