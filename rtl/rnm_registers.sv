@@ -158,7 +158,10 @@ module rnm_registers
 
   assign access_read_data = read_data;
   assign access_error = error;
-  assign write_strobe = access_valid & access_write & !error;
+  // Writable registers other than the constant values never answer ERROR,
+  // and the address decode is one-hot, so their strobe leaves out the error
+  // select and with it the map table's compare for the constant lock.
+  assign write_strobe = access_valid & access_write;
 
   // hold the idiom enables
   always_ff @(posedge clk) begin
@@ -266,8 +269,11 @@ module rnm_registers
     end
   end
 
-  // check the decode that the per-entry write enables rely on
+  // check the decodes that the write enables rely on
   assert property (@(posedge clk) disable iff (!rst_n) access_valid |-> $onehot(value_select));
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   access_valid |-> $onehot0({is_status, is_idiom_enable, is_free_count, is_ecc_count, is_ecc_inject,
+                                              is_fold, is_const_value, is_const_ctrl}));
 
   assign idiom_enable = idiom_enable_q;
   assign const_valid = const_valid_q;
