@@ -50,6 +50,8 @@ module rnm_free_bank
   logic [DATA_W-1:0]   init_data;
   logic [DATA_W-1:0]   write_plain;
   logic [CODE_W-1:0]   write_check;
+  logic [CODE_W-1:0]   init_check;
+  logic [CODE_W-1:0]   gather_check;
   logic                write_enable;
   logic [4:0]          write_address;
   logic                written_last;
@@ -127,10 +129,20 @@ module rnm_free_bank
   assign write_enable = init_write || gather_write;
   assign write_address = init_write ? init_word : tail_word;
 
-  rnm_ecc_encode u_encode (
-    .data       (write_plain),
-    .check_bits (write_check)
+  // Encode both words and select the code last, so that the select of the
+  // initialization words, which reaches every bank, does not start the
+  // parity trees.
+  rnm_ecc_encode u_encode_init (
+    .data       (init_data),
+    .check_bits (init_check)
   );
+
+  rnm_ecc_encode u_encode (
+    .data       ({free_register_q, gather[2], gather[1], gather[0]}),
+    .check_bits (gather_check)
+  );
+
+  assign write_check = init_write ? init_check : gather_check;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
