@@ -44,7 +44,10 @@ report_stage "global route"
 set hold_margin $::env(HOLD_MARGIN)
 global_route -start_incremental
 repair_design
-repair_timing -setup
+
+# Repair setup with 30 ps in hand. The first full passes lost 40 ps between the repaired global
+# routes and the extracted detailed routes (-51 ps to -90 ps at SS).
+repair_timing -setup -setup_margin 30
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
