@@ -158,6 +158,7 @@ package goatfish_rnm_bench_pkg;
     logic [31:0] shadow_const_hi [CONST_ENTRIES];
     bit shadow_const_valid [CONST_ENTRIES];
     logic [8:0] shadow_ecc_inject = 0;
+    int ecc_expected = 0;
 
     // fabric side tracking
     bit fabric_live = 0;
@@ -1074,6 +1075,66 @@ package goatfish_rnm_bench_pkg;
       flush_queue.push_back(request);
     endtask
 
+    // hold frees until at least count registers wait to be freed, then stop decode
+    task automatic collect_frees(int count);
+      longint unsigned start = cycle;
+      set_traffic(MIX_HEAVY, 0, 100, 0);
+      retire_delay = 1;
+      retire_pct = 100;
+      free_pct = 0;
+      free_delay_max = 0;
+      while (free_queue.size() < count) begin
+        @(posedge bus.core_clk);
+        if (cycle > start + 2000)
+          fail("bench error: too few registers to free");
+      end
+      decode_enable = 0;
+      wait_quiet(0);
+    endtask
+
+    // free waiting registers through the directed commit path, a number of lanes a cycle
+    task automatic free_directed(int count, int lanes);
+      commit_directed = 1;
+      while (count > 0) begin
+        commit_t entry = '{valid: '0, registers: '0, retire: 0};
+        for (int lane = 0; lane < lanes && count > 0; lane++) begin
+          if (free_queue.size() == 0)
+            fail("bench error: no register left to free");
+          entry.valid[lane] = 1'b1;
+          entry.registers[10 * lane +: 10] = free_queue.pop_front().number;
+          count--;
+        end
+        commit_queue.push_back(entry);
+      end
+      while (commit_queue.size() > 0)
+        @(posedge bus.core_clk);
+      run_cycles(2);
+      commit_directed = 0;
+    endtask
+
+    // Free single registers until F lies at a given entry of the 32-entry row, in which
+    // entry n is position (n div 8) mod 4 of a word in bank n mod 8.
+    task automatic align_free_count(int row_entry);
+      free_directed((row_entry - int'(board.free_count % 32) + 32) % 32, 1);
+      if (board.free_count % 32 != row_entry)
+        fail($sformatf("bench error: free count %0d, expected entry %0d of a row", board.free_count, row_entry));
+    endtask
+
+    // groups that take exactly count registers from the pool
+    task automatic push_allocating_groups(int count);
+      if (count < 0)
+        fail($sformatf("bench error: %0d registers to allocate", count));
+      while (count > 0) begin
+        decode_group_t group = '0;
+        for (int slot = 0; slot < SLOTS && count > 0; slot++) begin
+          group = with_slot(group, slot, OP_OTHER, 1 + core_random.below(hot_registers - 1),
+                            core_random.below(hot_registers), -1, -1, core_random.next64());
+          count--;
+        end
+        directed_groups.push_back(group);
+      end
+    endtask
+
     // groups that read every architectural register
     task automatic probe_map();
       decode_directed = 1;
@@ -1107,6 +1168,7 @@ package goatfish_rnm_bench_pkg;
       const_pulses.delete();
       shadow_idiom_en = 4'hF;
       shadow_ecc_inject = 0;
+      ecc_expected = 0;
       foreach (shadow_const_valid[entry]) begin
         shadow_const_valid[entry] = 0;
         shadow_const_lo[entry] = 0;
@@ -1480,6 +1542,36 @@ package goatfish_rnm_bench_pkg;
       $display("  %0d walks, the longest %0d cycles", walk_flushes, longest_walk);
     endtask
 
+    // Drain the pool with F at the start of a row of 32 ring entries, so that every word up to
+    // F is written and T stops less than one group short of F. Then free one row at a time and
+    // nothing more. Every bank writes one word while its next one still gathers, and all 32
+    // registers must be handed out.
+    task automatic pool_refilled_by_rows();
+      longint unsigned base;
+      collect_frees(100);
+      align_free_count(0);
+      set_traffic(MIX_HEAVY, 0, 100, 0);
+      free_pct = 0;
+      for (int row = 0; row < 3; row++) begin
+        if (row > 0)
+          free_directed(32, SLOTS);
+        base = cycle;
+        while (board.free_registers() >= SLOTS) begin
+          @(posedge bus.core_clk);
+          if (cycle > base + (row == 0 ? 3000 : 300))
+            fail($sformatf("%0d registers in written words were not handed out", board.free_registers()));
+        end
+        $display("  pool down to %0d registers with F at ring entry %0d after %0d rows", board.free_registers(),
+                 board.free_count % RING_ENTRIES, row);
+      end
+      free_pct = 100;
+      run_cycles(200);
+      decode_enable = 0;
+      free_pct = 60;
+      free_delay_max = 4;
+      check_free_count("pool refilled a row at a time");
+    endtask
+
     task automatic run_full_tables();
       longint unsigned base;
       power_up();
@@ -1538,6 +1630,8 @@ package goatfish_rnm_bench_pkg;
       decode_enable = 0;
       check_free_count("drain and refill");
 
+      pool_refilled_by_rows();
+
       // more than 1024 allocations after a reset
       core_reset(6 * 2 * core_half_ns);
       set_traffic(MIX_HEAVY, 0, 100, 0);
@@ -1569,6 +1663,58 @@ package goatfish_rnm_bench_pkg;
       $display("  ECC_INJECT bit %0d: ECC_COUNT %0d", bit_number, expected_count);
     endtask
 
+    // Inject into the next word that one bank writes. The word must be read exactly once as T
+    // passes it and once more after a checkpoint restore puts the bank's head back into it,
+    // so that a missed or repeated read in any bank shows in ECC_COUNT.
+    task automatic ecc_bank_lap(int bank, logic [5:0] bit_number);
+      int unsigned word_end;
+      int position;
+      decode_group_t branch = '0;
+      collect_frees(40);
+      align_free_count(24 + bank);
+      register_write(ADDR_ECC_INJECT, {23'd0, 1'b1, 2'b00, bit_number}, "ECC_INJECT");
+      word_end = board.free_count;
+
+      // write the word, then bring T to 28 entries before its last one
+      set_traffic(MIX_HEAVY, 0, 100, 0);
+      free_pct = 100;
+      while (board.free_count < word_end + 64)
+        @(posedge bus.core_clk);
+      read_expect(ADDR_ECC_INJECT, {23'd0, 1'b0, 2'b00, bit_number}, "ECC_INJECT after the word was written");
+      while (board.alloc_count + 100 < word_end)
+        @(posedge bus.core_clk);
+      decode_enable = 0;
+      wait_quiet(0);
+      retire_enable = 0;
+      decode_directed = 1;
+      push_allocating_groups(int'(word_end - 28 - board.alloc_count));
+
+      // checkpoint with the bank's head in the word, then take T past it
+      branch = with_slot(branch, 0, OP_BRANCH, -1, 1, -1, -1, 64'd0);
+      directed_groups.push_back(branch);
+      push_allocating_groups(48);
+      wait_quiet(0);
+      position = board.history.size() - 1;
+      while (position >= 0 && board.history[position].decode !== branch)
+        position--;
+      if (position < 0 || !board.history[position].predicted.ckpt_valid
+          || board.history[position].alloc_before != word_end - 28)
+        fail("bench error: no checkpoint in the injected word");
+      flush_now(board.history[position].predicted.group, 0, 1, FLUSH_NOW, 0);
+      wait_restore_end();
+      decode_directed = 0;
+
+      // pass the word again, with no further read
+      set_traffic(MIX_HEAVY, 0, 100, 0);
+      while (board.alloc_count < word_end + 40)
+        @(posedge bus.core_clk);
+      decode_enable = 0;
+      wait_quiet(1);
+      ecc_expected += 2;
+      read_expect(ADDR_ECC_COUNT, ecc_expected, $sformatf("ECC_COUNT after bank %0d, bit %0d", bank, bit_number));
+      $display("  ECC_INJECT bank %0d bit %0d: read twice, ECC_COUNT %0d", bank, bit_number, ecc_expected);
+    endtask
+
     task automatic run_ahb();
       logic [11:0] addresses [$];
       logic [31:0] values [$];
@@ -1577,6 +1723,7 @@ package goatfish_rnm_bench_pkg;
       logic [11:0] unmapped [10] = '{12'h014, 12'h018, 12'h01C, 12'h030, 12'h0FC, 12'h180, 12'h1FC, 12'h240, 12'h300, 12'hFFC};
       logic [63:0] first_value = 64'h5A5A_0F0F_1234_8765;
       logic [63:0] second_value = 64'h0000_0002_0000_0001;
+      logic [5:0] ecc_bits [8] = '{6'd7, 6'd43, 6'd0, 6'd19, 6'd45, 6'd28, 6'd39, 6'd40};
       decode_group_t group;
       power_up();
 
@@ -1706,11 +1853,12 @@ package goatfish_rnm_bench_pkg;
       wait_quiet(1);
       check_fold_counters("idiom traffic with flushes");
 
-      // error injection in a data bit, a check bit and past the word
-      ecc_lap(6'd7, 1);
-      ecc_lap(6'd43, 2);
+      // error injection in every bank, in data and check bits, and past the word
+      for (int bank = 0; bank < 8; bank++)
+        ecc_bank_lap(bank, ecc_bits[bank]);
       register_write(ADDR_ECC_COUNT, 32'hFFFF_FFFF, "ECC_COUNT clear");
       read_expect(ADDR_ECC_COUNT, 0, "ECC_COUNT cleared");
+      ecc_expected = 0;
       ecc_lap(6'd50, 0);
       check_free_count("ahb");
     endtask
