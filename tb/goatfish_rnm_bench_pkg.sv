@@ -37,7 +37,7 @@ package goatfish_rnm_bench_pkg;
     real fabric_phase_ns = 0.3173;
     string test_name = "";
     int seed = 1;
-    longint unsigned cycle_limit = 60000;
+    longint unsigned cycle_limit = 150000;
     string case_folder = "tests/cases";
     bit trace = 0;
     bit trace_bus = 0;
@@ -1135,6 +1135,32 @@ package goatfish_rnm_bench_pkg;
       end
     endtask
 
+    // Map every architectural register to p0, except that from a round on, register
+    // (round + 4k) mod 64 takes constant register p(k+1) by a match of its value.
+    task automatic map_constants(int round, logic [63:0] values [CONST_ENTRIES]);
+      decode_group_t group = '0;
+      int slot = 0;
+      for (int register_number = 0; register_number < ARCH_REGS; register_number++) begin
+        int offset = (register_number - round + ARCH_REGS) % ARCH_REGS;
+        logic [63:0] value = round >= 0 && offset % 4 == 0 ? values[offset / 4] : 64'd0;
+        group = with_slot(group, slot, OP_MOVI, register_number, -1, -1, -1, value);
+        slot++;
+        if (slot == SLOTS || register_number == ARCH_REGS - 1) begin
+          directed_groups.push_back(group);
+          group = '0;
+          slot = 0;
+        end
+      end
+      decode_directed = 1;
+      wait_quiet(1);
+      decode_directed = 0;
+    endtask
+
+    task automatic map_all_to_zero();
+      logic [63:0] values [CONST_ENTRIES];
+      map_constants(-1, values);
+    endtask
+
     // groups that read every architectural register
     task automatic probe_map();
       decode_directed = 1;
@@ -1572,6 +1598,41 @@ package goatfish_rnm_bench_pkg;
       check_free_count("pool refilled a row at a time");
     endtask
 
+    // With the pool full and T at entry 20 of a row, every bank's tail gathers a lap ahead in
+    // the word that its head reads from. A checkpoint restore re-reads those words, which must
+    // still hold the registers of the old lap.
+    task automatic restore_with_full_pool();
+      decode_group_t branch = '0;
+      int position;
+      map_all_to_zero();
+      decode_directed = 1;
+      push_allocating_groups((20 - int'(board.alloc_count % 32) + 32) % 32);
+      wait_quiet(1);
+      map_all_to_zero();
+      if (board.free_registers() != POOL_REGS || board.alloc_count % 32 != 20)
+        fail($sformatf("bench error: %0d free registers, T at entry %0d of a row", board.free_registers(),
+                       board.alloc_count % 32));
+
+      retire_enable = 0;
+      decode_directed = 1;
+      branch = with_slot(branch, 0, OP_BRANCH, -1, 2, -1, -1, 64'd0);
+      directed_groups.push_back(branch);
+      push_allocating_groups(10);
+      wait_quiet(0);
+      position = board.history.size() - 1;
+      while (position >= 0 && board.history[position].decode !== branch)
+        position--;
+      if (position < 0 || !board.history[position].predicted.ckpt_valid)
+        fail("bench error: no checkpoint with the pool full");
+      flush_now(board.history[position].predicted.group, 0, 1, FLUSH_NOW, 0);
+      wait_restore_end();
+      decode_directed = 0;
+      set_traffic(MIX_HEAVY, 0, 100, 0);
+      run_cycles(300);
+      decode_enable = 0;
+      check_free_count("checkpoint restore with the pool full");
+    endtask
+
     task automatic run_full_tables();
       longint unsigned base;
       power_up();
@@ -1631,6 +1692,7 @@ package goatfish_rnm_bench_pkg;
       check_free_count("drain and refill");
 
       pool_refilled_by_rows();
+      restore_with_full_pool();
 
       // more than 1024 allocations after a reset
       core_reset(6 * 2 * core_half_ns);
@@ -1713,6 +1775,38 @@ package goatfish_rnm_bench_pkg;
       ecc_expected += 2;
       read_expect(ADDR_ECC_COUNT, ecc_expected, $sformatf("ECC_COUNT after bank %0d, bit %0d", bank, bit_number));
       $display("  ECC_INJECT bank %0d bit %0d: read twice, ECC_COUNT %0d", bank, bit_number, ecc_expected);
+    endtask
+
+    // Each architectural register holds each constant register once, as its only holder,
+    // while the entry is invalid, so a value write must get ERROR for all 1024 pairs.
+    task automatic constant_holders();
+      logic [63:0] values [CONST_ENTRIES];
+      map_all_to_zero();
+      wait_status_idle();
+      for (int entry = 0; entry < CONST_ENTRIES; entry++) begin
+        values[entry] = {16'hC0DE, 12'(entry), 36'(test_random.next64())};
+        register_write(ADDR_CONST_CTRL + 12'(4 * entry), 0, "CONST_CTRL clear");
+        set_constant(entry, values[entry]);
+      end
+      for (int round = 0; round < ARCH_REGS; round++) begin
+        map_constants(round, values);
+        wait_status_idle();
+        for (int entry = 0; entry < CONST_ENTRIES; entry++)
+          register_write(ADDR_CONST_CTRL + 12'(4 * entry), 0, "CONST_CTRL clear");
+        for (int entry = 0; entry < CONST_ENTRIES; entry++)
+          register_write(ADDR_CONST_VALUE + 12'(8 * entry + 4 * (round % 2)), 32'(test_random.next64()),
+                         $sformatf("constant value while r%0d holds p%0d", (round + 4 * entry) % ARCH_REGS, entry + 1));
+        for (int entry = 0; entry < CONST_ENTRIES; entry++)
+          register_write(ADDR_CONST_CTRL + 12'(4 * entry), 1, "CONST_CTRL set");
+        if (round % 16 == 15)
+          report_progress($sformatf("constant holders, round %0d", round));
+      end
+
+      // release the table
+      map_all_to_zero();
+      for (int entry = 0; entry < CONST_ENTRIES; entry++)
+        register_write(ADDR_CONST_CTRL + 12'(4 * entry), 0, "CONST_CTRL clear");
+      $display("  every register held every constant register alone, value writes refused");
     endtask
 
     task automatic run_ahb();
@@ -1836,6 +1930,7 @@ package goatfish_rnm_bench_pkg;
       wait_quiet(1);
       decode_directed = 0;
       $display("  R5 constant rewrites ok");
+      constant_holders();
 
       // fold counters against the scoreboard
       program_constants();
