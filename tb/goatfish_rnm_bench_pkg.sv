@@ -37,7 +37,7 @@ package goatfish_rnm_bench_pkg;
     real fabric_phase_ns = 0.3173;
     string test_name = "";
     int seed = 1;
-    longint unsigned cycle_limit = 60000;
+    longint unsigned cycle_limit = 150000;
     string case_folder = "tests/cases";
     bit trace = 0;
     bit trace_bus = 0;
@@ -158,6 +158,7 @@ package goatfish_rnm_bench_pkg;
     logic [31:0] shadow_const_hi [CONST_ENTRIES];
     bit shadow_const_valid [CONST_ENTRIES];
     logic [8:0] shadow_ecc_inject = 0;
+    int ecc_expected = 0;
 
     // fabric side tracking
     bit fabric_live = 0;
@@ -1074,6 +1075,92 @@ package goatfish_rnm_bench_pkg;
       flush_queue.push_back(request);
     endtask
 
+    // hold frees until at least count registers wait to be freed, then stop decode
+    task automatic collect_frees(int count);
+      longint unsigned start = cycle;
+      set_traffic(MIX_HEAVY, 0, 100, 0);
+      retire_delay = 1;
+      retire_pct = 100;
+      free_pct = 0;
+      free_delay_max = 0;
+      while (free_queue.size() < count) begin
+        @(posedge bus.core_clk);
+        if (cycle > start + 2000)
+          fail("bench error: too few registers to free");
+      end
+      decode_enable = 0;
+      wait_quiet(0);
+    endtask
+
+    // free waiting registers through the directed commit path, a number of lanes a cycle
+    task automatic free_directed(int count, int lanes);
+      commit_directed = 1;
+      while (count > 0) begin
+        commit_t entry = '{valid: '0, registers: '0, retire: 0};
+        for (int lane = 0; lane < lanes && count > 0; lane++) begin
+          if (free_queue.size() == 0)
+            fail("bench error: no register left to free");
+          entry.valid[lane] = 1'b1;
+          entry.registers[10 * lane +: 10] = free_queue.pop_front().number;
+          count--;
+        end
+        commit_queue.push_back(entry);
+      end
+      while (commit_queue.size() > 0)
+        @(posedge bus.core_clk);
+      run_cycles(2);
+      commit_directed = 0;
+    endtask
+
+    // Free single registers until F lies at a given entry of the 32-entry row, in which
+    // entry n is position (n div 8) mod 4 of a word in bank n mod 8.
+    task automatic align_free_count(int row_entry);
+      free_directed((row_entry - int'(board.free_count % 32) + 32) % 32, 1);
+      if (board.free_count % 32 != row_entry)
+        fail($sformatf("bench error: free count %0d, expected entry %0d of a row", board.free_count, row_entry));
+    endtask
+
+    // groups that take exactly count registers from the pool
+    task automatic push_allocating_groups(int count);
+      if (count < 0)
+        fail($sformatf("bench error: %0d registers to allocate", count));
+      while (count > 0) begin
+        decode_group_t group = '0;
+        for (int slot = 0; slot < SLOTS && count > 0; slot++) begin
+          group = with_slot(group, slot, OP_OTHER, 1 + core_random.below(hot_registers - 1),
+                            core_random.below(hot_registers), -1, -1, core_random.next64());
+          count--;
+        end
+        directed_groups.push_back(group);
+      end
+    endtask
+
+    // Map every architectural register to p0, except that from a round on, register
+    // (round + 4k) mod 64 takes constant register p(k+1) by a match of its value.
+    task automatic map_constants(int round, logic [63:0] values [CONST_ENTRIES]);
+      decode_group_t group = '0;
+      int slot = 0;
+      for (int register_number = 0; register_number < ARCH_REGS; register_number++) begin
+        int offset = (register_number - round + ARCH_REGS) % ARCH_REGS;
+        logic [63:0] value = round >= 0 && offset % 4 == 0 ? values[offset / 4] : 64'd0;
+        group = with_slot(group, slot, OP_MOVI, register_number, -1, -1, -1, value);
+        slot++;
+        if (slot == SLOTS || register_number == ARCH_REGS - 1) begin
+          directed_groups.push_back(group);
+          group = '0;
+          slot = 0;
+        end
+      end
+      decode_directed = 1;
+      wait_quiet(1);
+      decode_directed = 0;
+    endtask
+
+    task automatic map_all_to_zero();
+      logic [63:0] values [CONST_ENTRIES];
+      map_constants(-1, values);
+    endtask
+
     // groups that read every architectural register
     task automatic probe_map();
       decode_directed = 1;
@@ -1107,6 +1194,7 @@ package goatfish_rnm_bench_pkg;
       const_pulses.delete();
       shadow_idiom_en = 4'hF;
       shadow_ecc_inject = 0;
+      ecc_expected = 0;
       foreach (shadow_const_valid[entry]) begin
         shadow_const_valid[entry] = 0;
         shadow_const_lo[entry] = 0;
@@ -1480,6 +1568,71 @@ package goatfish_rnm_bench_pkg;
       $display("  %0d walks, the longest %0d cycles", walk_flushes, longest_walk);
     endtask
 
+    // Drain the pool with F at the start of a row of 32 ring entries, so that every word up to
+    // F is written and T stops less than one group short of F. Then free one row at a time and
+    // nothing more. Every bank writes one word while its next one still gathers, and all 32
+    // registers must be handed out.
+    task automatic pool_refilled_by_rows();
+      longint unsigned base;
+      collect_frees(100);
+      align_free_count(0);
+      set_traffic(MIX_HEAVY, 0, 100, 0);
+      free_pct = 0;
+      for (int row = 0; row < 3; row++) begin
+        if (row > 0)
+          free_directed(32, SLOTS);
+        base = cycle;
+        while (board.free_registers() >= SLOTS) begin
+          @(posedge bus.core_clk);
+          if (cycle > base + (row == 0 ? 3000 : 300))
+            fail($sformatf("%0d registers in written words were not handed out", board.free_registers()));
+        end
+        $display("  pool down to %0d registers with F at ring entry %0d after %0d rows", board.free_registers(),
+                 board.free_count % RING_ENTRIES, row);
+      end
+      free_pct = 100;
+      run_cycles(200);
+      decode_enable = 0;
+      free_pct = 60;
+      free_delay_max = 4;
+      check_free_count("pool refilled a row at a time");
+    endtask
+
+    // With the pool full and T at entry 20 of a row, every bank's tail gathers a lap ahead in
+    // the word that its head reads from. A checkpoint restore re-reads those words, which must
+    // still hold the registers of the old lap.
+    task automatic restore_with_full_pool();
+      decode_group_t branch = '0;
+      int position;
+      map_all_to_zero();
+      decode_directed = 1;
+      push_allocating_groups((20 - int'(board.alloc_count % 32) + 32) % 32);
+      wait_quiet(1);
+      map_all_to_zero();
+      if (board.free_registers() != POOL_REGS || board.alloc_count % 32 != 20)
+        fail($sformatf("bench error: %0d free registers, T at entry %0d of a row", board.free_registers(),
+                       board.alloc_count % 32));
+
+      retire_enable = 0;
+      decode_directed = 1;
+      branch = with_slot(branch, 0, OP_BRANCH, -1, 2, -1, -1, 64'd0);
+      directed_groups.push_back(branch);
+      push_allocating_groups(10);
+      wait_quiet(0);
+      position = board.history.size() - 1;
+      while (position >= 0 && board.history[position].decode !== branch)
+        position--;
+      if (position < 0 || !board.history[position].predicted.ckpt_valid)
+        fail("bench error: no checkpoint with the pool full");
+      flush_now(board.history[position].predicted.group, 0, 1, FLUSH_NOW, 0);
+      wait_restore_end();
+      decode_directed = 0;
+      set_traffic(MIX_HEAVY, 0, 100, 0);
+      run_cycles(300);
+      decode_enable = 0;
+      check_free_count("checkpoint restore with the pool full");
+    endtask
+
     task automatic run_full_tables();
       longint unsigned base;
       power_up();
@@ -1538,6 +1691,9 @@ package goatfish_rnm_bench_pkg;
       decode_enable = 0;
       check_free_count("drain and refill");
 
+      pool_refilled_by_rows();
+      restore_with_full_pool();
+
       // more than 1024 allocations after a reset
       core_reset(6 * 2 * core_half_ns);
       set_traffic(MIX_HEAVY, 0, 100, 0);
@@ -1569,6 +1725,90 @@ package goatfish_rnm_bench_pkg;
       $display("  ECC_INJECT bit %0d: ECC_COUNT %0d", bit_number, expected_count);
     endtask
 
+    // Inject into the next word that one bank writes. The word must be read exactly once as T
+    // passes it and once more after a checkpoint restore puts the bank's head back into it,
+    // so that a missed or repeated read in any bank shows in ECC_COUNT.
+    task automatic ecc_bank_lap(int bank, logic [5:0] bit_number);
+      int unsigned word_end;
+      int position;
+      decode_group_t branch = '0;
+      collect_frees(40);
+      align_free_count(24 + bank);
+      register_write(ADDR_ECC_INJECT, {23'd0, 1'b1, 2'b00, bit_number}, "ECC_INJECT");
+      word_end = board.free_count;
+
+      // write the word, then bring T to 28 entries before its last one
+      set_traffic(MIX_HEAVY, 0, 100, 0);
+      free_pct = 100;
+      while (board.free_count < word_end + 64)
+        @(posedge bus.core_clk);
+      read_expect(ADDR_ECC_INJECT, {23'd0, 1'b0, 2'b00, bit_number}, "ECC_INJECT after the word was written");
+      while (board.alloc_count + 100 < word_end)
+        @(posedge bus.core_clk);
+      decode_enable = 0;
+      wait_quiet(0);
+      retire_enable = 0;
+      decode_directed = 1;
+      push_allocating_groups(int'(word_end - 28 - board.alloc_count));
+
+      // checkpoint with the bank's head in the word, then take T past it
+      branch = with_slot(branch, 0, OP_BRANCH, -1, 1, -1, -1, 64'd0);
+      directed_groups.push_back(branch);
+      push_allocating_groups(48);
+      wait_quiet(0);
+      position = board.history.size() - 1;
+      while (position >= 0 && board.history[position].decode !== branch)
+        position--;
+      if (position < 0 || !board.history[position].predicted.ckpt_valid
+          || board.history[position].alloc_before != word_end - 28)
+        fail("bench error: no checkpoint in the injected word");
+      flush_now(board.history[position].predicted.group, 0, 1, FLUSH_NOW, 0);
+      wait_restore_end();
+      decode_directed = 0;
+
+      // pass the word again, with no further read
+      set_traffic(MIX_HEAVY, 0, 100, 0);
+      while (board.alloc_count < word_end + 40)
+        @(posedge bus.core_clk);
+      decode_enable = 0;
+      wait_quiet(1);
+      ecc_expected += 2;
+      read_expect(ADDR_ECC_COUNT, ecc_expected, $sformatf("ECC_COUNT after bank %0d, bit %0d", bank, bit_number));
+      $display("  ECC_INJECT bank %0d bit %0d: read twice, ECC_COUNT %0d", bank, bit_number, ecc_expected);
+    endtask
+
+    // Each architectural register holds each constant register once, as its only holder,
+    // while the entry is invalid, so a value write must get ERROR for all 1024 pairs.
+    task automatic constant_holders();
+      logic [63:0] values [CONST_ENTRIES];
+      map_all_to_zero();
+      wait_status_idle();
+      for (int entry = 0; entry < CONST_ENTRIES; entry++) begin
+        values[entry] = {16'hC0DE, 12'(entry), 36'(test_random.next64())};
+        register_write(ADDR_CONST_CTRL + 12'(4 * entry), 0, "CONST_CTRL clear");
+        set_constant(entry, values[entry]);
+      end
+      for (int round = 0; round < ARCH_REGS; round++) begin
+        map_constants(round, values);
+        wait_status_idle();
+        for (int entry = 0; entry < CONST_ENTRIES; entry++)
+          register_write(ADDR_CONST_CTRL + 12'(4 * entry), 0, "CONST_CTRL clear");
+        for (int entry = 0; entry < CONST_ENTRIES; entry++)
+          register_write(ADDR_CONST_VALUE + 12'(8 * entry + 4 * (round % 2)), 32'(test_random.next64()),
+                         $sformatf("constant value while r%0d holds p%0d", (round + 4 * entry) % ARCH_REGS, entry + 1));
+        for (int entry = 0; entry < CONST_ENTRIES; entry++)
+          register_write(ADDR_CONST_CTRL + 12'(4 * entry), 1, "CONST_CTRL set");
+        if (round % 16 == 15)
+          report_progress($sformatf("constant holders, round %0d", round));
+      end
+
+      // release the table
+      map_all_to_zero();
+      for (int entry = 0; entry < CONST_ENTRIES; entry++)
+        register_write(ADDR_CONST_CTRL + 12'(4 * entry), 0, "CONST_CTRL clear");
+      $display("  every register held every constant register alone, value writes refused");
+    endtask
+
     task automatic run_ahb();
       logic [11:0] addresses [$];
       logic [31:0] values [$];
@@ -1577,6 +1817,7 @@ package goatfish_rnm_bench_pkg;
       logic [11:0] unmapped [10] = '{12'h014, 12'h018, 12'h01C, 12'h030, 12'h0FC, 12'h180, 12'h1FC, 12'h240, 12'h300, 12'hFFC};
       logic [63:0] first_value = 64'h5A5A_0F0F_1234_8765;
       logic [63:0] second_value = 64'h0000_0002_0000_0001;
+      logic [5:0] ecc_bits [8] = '{6'd7, 6'd43, 6'd0, 6'd19, 6'd45, 6'd28, 6'd39, 6'd40};
       decode_group_t group;
       power_up();
 
@@ -1689,6 +1930,7 @@ package goatfish_rnm_bench_pkg;
       wait_quiet(1);
       decode_directed = 0;
       $display("  R5 constant rewrites ok");
+      constant_holders();
 
       // fold counters against the scoreboard
       program_constants();
@@ -1706,11 +1948,12 @@ package goatfish_rnm_bench_pkg;
       wait_quiet(1);
       check_fold_counters("idiom traffic with flushes");
 
-      // error injection in a data bit, a check bit and past the word
-      ecc_lap(6'd7, 1);
-      ecc_lap(6'd43, 2);
+      // error injection in every bank, in data and check bits, and past the word
+      for (int bank = 0; bank < 8; bank++)
+        ecc_bank_lap(bank, ecc_bits[bank]);
       register_write(ADDR_ECC_COUNT, 32'hFFFF_FFFF, "ECC_COUNT clear");
       read_expect(ADDR_ECC_COUNT, 0, "ECC_COUNT cleared");
+      ecc_expected = 0;
       ecc_lap(6'd50, 0);
       check_free_count("ahb");
     endtask
