@@ -80,7 +80,21 @@ set m5_pitch [expr {120 * [[$tech findLayer M5] getPitch] / double($dbu)}]
 set m6_width 0.288
 set m6_pitch [expr {175 * [[$tech findLayer M6] getPitch] / double($dbu)}]
 report_share M6 $m6_width $m6_pitch
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram.* fakeregfile.*} -halo 0
+# The free-list banks are 6.08 um wide, so the SRAM grid gave each of them one strap of each
+# supply on M5 and M6 and a single way up to M7. Sign-off's static drop reached 16.7% (VDD) and
+# 8.7% (VSS) at the banks against 3% allowed, 1.8% at the wider SRAMs. The banks get straps every
+# 32 M5 tracks and every 44 M6 tracks, four and six of each supply over a bank.
+set bank_m5_pitch [expr {32 * [[$tech findLayer M5] getPitch] / double($dbu)}]
+set bank_m6_pitch [expr {44 * [[$tech findLayer M6] getPitch] / double($dbu)}]
+report_share M6 $m6_width $bank_m6_pitch
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells {fakeregfile.*} -halo 0
+add_pdn_stripe -grid banks -layer M5 -width $m5_width -pitch $bank_m5_pitch -offset [expr {$bank_m5_pitch / 4}]
+add_pdn_stripe -grid banks -layer M6 -width $m6_width -pitch $bank_m6_pitch -offset [expr {$bank_m6_pitch / 4}]
+add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}
+add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
+
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram.*} -halo 0
 add_pdn_stripe -grid macros -layer M5 -width $m5_width -pitch $m5_pitch -offset [expr {$m5_pitch / 4}]
 add_pdn_stripe -grid macros -layer M6 -width $m6_width -pitch $m6_pitch -offset [expr {$m6_pitch / 4}]
 add_pdn_connect -grid macros -layers {M4 M5}

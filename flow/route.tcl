@@ -45,9 +45,9 @@ set hold_margin $::env(HOLD_MARGIN)
 global_route -start_incremental
 repair_design
 
-# Repair setup with 30 ps in hand. The first full passes lost 40 ps between the repaired global
-# routes and the extracted detailed routes (-51 ps to -90 ps at SS).
-repair_timing -setup -setup_margin 30
+# Repair setup with 50 ps in hand. The second and third full passes lost 39 and 15 ps between the
+# repaired global routes and the extracted detailed routes at SS (-51.1 to -90.3 ps, -6.9 to -21.6 ps).
+repair_timing -setup -setup_margin 50
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

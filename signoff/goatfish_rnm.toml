@@ -3,13 +3,17 @@ include = "signoff/goatfish_rnm.limits.toml"
 design = "design.json"
 patience = 3
 
+# The build folder can be named at the command line (-D build=build/NAME) to judge another run.
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/goatfish_rnm.v"
-def = "build/final/goatfish_rnm.def"
-gds = "build/final/goatfish_rnm.gds"
+synth = "$build/synth/goatfish_rnm.v"
+def = "$build/final/goatfish_rnm.def"
+gds = "$build/final/goatfish_rnm.gds"
 
 [platform]
-lef = ["build/tech7/lef/asap7_tech_1x_201209.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+lef = ["$build/tech7/lef/asap7_tech_1x_201209.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
 
 [[mode]]
 name = "func"
@@ -44,3 +48,41 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the 16 chains stitched after the first global placement"
+
+# Only bit 1 of HTRANS tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY)
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "HTRANS[0] only tells SEQ from NONSEQ and BUSY from IDLE, and the target treats both alike"
+
+# Crossings between core_clk and fabric_clk, and the two resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_core.acknowledge_q", "u_ahb_core.ready_q", "u_ahb_fabric.request_q"]
+reason = "request and acknowledge of the four-phase bridge and the core's ready state, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_core_reset.first_stage", "u_core_reset.second_stage"]
+reason = "asynchronous assertion, release through the two-flop reset synchronizer on core_clk"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["fabric_rst_n"]
+to = ["u_fabric_reset.first_stage", "u_fabric_reset.second_stage"]
+reason = "asynchronous assertion, release through the two-flop reset synchronizer on fabric_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_fabric.address_q", "u_ahb_fabric.write_q", "u_ahb_fabric.write_data_q"]
+to = ["u_ahb_core.address_q", "u_ahb_core.write_q", "u_ahb_core.write_data_q"]
+reason = "held steady from before the request rises until the acknowledge is seen, and taken by the core half only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_core.read_data_q", "u_ahb_core.error_q"]
+to = ["u_ahb_fabric.hrdata_q", "u_ahb_fabric.error_first_q", "u_ahb_fabric.hreadyout_q", "u_ahb_fabric.hresp_q"]
+reason = "held steady while the acknowledge is high, and taken by the fabric half only on the synchronized acknowledge"
