@@ -162,8 +162,9 @@ check-floorplan-bad:
 # the mean arrival that the port budgets count from. The clock tree and the clock check both use it.
 export CLOCK_MAX_SKEW := 30
 
-# Hold slack kept in hand at every repair (ps), for extraction and for flat timing at the top.
-export HOLD_MARGIN := 10
+# Hold slack kept in hand at every repair (ps), for extraction and for flat timing at the top. With
+# 10 ps, one scan input missed by 1 ps at FF after detailed routing in the first whole sign-off.
+export HOLD_MARGIN := 15
 
 CTS_DB := $(BUILD)/cts/$(TOP).odb
 ROUTE_DB := $(BUILD)/route/$(TOP).odb

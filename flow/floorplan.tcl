@@ -248,6 +248,7 @@ set reach_dbu [expr {round(12.0 * $dbu)}]
 set blockage [odb::dbBlockage_create $block [expr {$corner_dbu - $reach_dbu}] [expr {$corner_dbu - $reach_dbu}] \
     [expr {$corner_dbu + $reach_dbu}] [expr {$corner_dbu + $reach_dbu}]]
 $blockage setMaxDensity 50
+$blockage setSoft
 
 # Close the notch to the placer as well, though it holds no rows.
 set q_dbu [expr {round($quadrant * $dbu)}]

@@ -39,6 +39,12 @@ set row_use [report_utilization "before placement"]
 global_placement -skip_io -density [expr {$row_use + 0.1}]
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# Buffer every port that switches, so that no port meets logic directly, with scan_en freed from
+# its case analysis, which would leave it out.
+unset_case_analysis [get_ports scan_en]
+buffer_ports
+set_case_analysis 0 [get_ports scan_en]
+
 # Spread to the rows' use plus 10 points, which the buffers and sizing of repair and the clock tree
 # will take up again.
 set row_use [report_utilization "scan stitched"]

@@ -49,6 +49,10 @@ repair_design
 # repaired global routes and the extracted detailed routes at SS (-51.1 to -90.3 ps, -6.9 to -21.6 ps).
 repair_timing -setup -setup_margin 50
 repair_timing -hold -hold_margin $hold_margin
+
+# Repair slew again, with a fifth in hand, because the hold buffers drive wires of their own. The
+# first whole sign-off found 71 pins over 320 ps, most behind hold buffers.
+repair_design -slew_margin 20
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
