@@ -50,6 +50,14 @@ set_case_analysis 0 [get_ports scan_en]
 set row_use [report_utilization "scan stitched"]
 global_placement -timing_driven -density [expr {$row_use + 0.1}]
 
+# Drop the partial blockage at the notch corner, which served the placer alone. A DEF reader takes
+# no placement blockage that is both soft and partial.
+foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
 # repair slew, load and fanout on the placed wires
 estimate_parasitics -placement
 
