@@ -339,6 +339,22 @@ check-xprop-bad:
 
 include tools/equiv.mk
 
+# ---------------------------------------------------------------- sign-off
+# make signoff builds the routed GDS from the committed files, runs the project's own checks on it
+# and then the sign-off command, and fails if any of them fails. It runs outside CI.
+OWN_CHECKS := check-route check-route-notch check-stack check-slvt check-clock check-scan check-xprop equiv
+SIGNOFF_JOBS ?= 4
+
+.PHONY: signoff
+signoff: $(FINAL_GDS)
+	@status=0; \
+	for check in $(OWN_CHECKS); do \
+	  echo "signoff: make $$check"; \
+	  $(MAKE) --no-print-directory $$check NETLIST=$(BUILD)/final/$(TOP).v || { status=1; echo "signoff: $$check failed"; }; \
+	done; \
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/$(TOP) || status=1; \
+	exit $$status
+
 # ---------------------------------------------------------------- housekeeping
 
 clean:

@@ -3,14 +3,16 @@ include = "signoff/goatfish_rnm.limits.toml"
 design = "design.json"
 patience = 3
 
-# The build folder can be named at the command line (-D build=build/NAME) to judge another run.
+# The build folder and the routed stage can be named at the command line (-D build=build/NAME,
+# -D stage=eco) to judge another run.
 [vars]
 build = "build"
+stage = "final"
 
 [files]
 synth = "$build/synth/goatfish_rnm.v"
-def = "$build/final/goatfish_rnm.def"
-gds = "$build/final/goatfish_rnm.gds"
+def = "$build/$stage/goatfish_rnm.def"
+gds = "$build/$stage/goatfish_rnm.gds"
 
 [platform]
 lef = ["$build/tech7/lef/asap7_tech_1x_201209.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
