@@ -176,6 +176,13 @@ ECO_ROUTE_DB := $(BUILD)/eco/route/$(TOP).odb
 ECO_ROUTED_DEF := $(BUILD)/eco/route/routed.def
 ECO_DB := $(BUILD)/eco/$(TOP).odb
 ECO_GDS := $(BUILD)/eco/$(TOP).gds
+
+# The stage that is signed off and that the own checks read: the ECO on the routed database.
+SIGNOFF_STAGE ?= eco
+SO_DIR := $(BUILD)/$(SIGNOFF_STAGE)
+SO_DB := $(SO_DIR)/$(TOP).odb
+SO_DEF := $(SO_DIR)/$(TOP).def
+SO_GDS := $(SO_DIR)/$(TOP).gds
 PNR_DIR += $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/eco $(BUILD)/views $(BUILD)/hash \
            $(BUILD)/check_bad
 
@@ -256,22 +263,22 @@ $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).sdc &: \
 	SDC_FILE=$(VIEW_SDC) $(PNR) flow/abstract.tcl 2>&1 | tee $(VIEWS_DIR)/abstract.log
 
 # own measurements of the routed layout
-check-stack: $(FINAL_GDS)
-	python3 scripts/check_stack.py $(FINAL_DEF) $(LAYOUT_LEFS:%=--lef %) --gds $(FINAL_GDS) --lyt $(KIT_LYT) 2>&1 \
-	    | tee $(BUILD)/final/check_stack.log
+check-stack: $(SO_GDS)
+	python3 scripts/check_stack.py $(SO_DEF) $(LAYOUT_LEFS:%=--lef %) --gds $(SO_GDS) --lyt $(KIT_LYT) 2>&1 \
+	    | tee $(SO_DIR)/check_stack.log
 
-check-slvt: $(FINAL_DB)
-	python3 scripts/check_slvt.py $(FINAL_DEF) $(LAYOUT_LEFS:%=--lef %) 2>&1 | tee $(BUILD)/final/check_slvt.log
+check-slvt: $(SO_DB)
+	python3 scripts/check_slvt.py $(SO_DEF) $(LAYOUT_LEFS:%=--lef %) 2>&1 | tee $(SO_DIR)/check_slvt.log
 
-check-route: $(FINAL_DB)
-	python3 scripts/check_route.py $(BUILD)/final/finish.log 2>&1 | tee $(BUILD)/final/check_route.log
+check-route: $(SO_DB)
+	python3 scripts/check_route.py $(SO_DIR)/finish.log 2>&1 | tee $(SO_DIR)/check_route.log
 
-check-route-notch: $(FINAL_DB)
-	python3 scripts/check_route.py --notch $(BUILD)/final/finish.log 2>&1 | tee $(BUILD)/final/check_route_notch.log
+check-route-notch: $(SO_DB)
+	python3 scripts/check_route.py --notch $(SO_DIR)/finish.log 2>&1 | tee $(SO_DIR)/check_route_notch.log
 
-check-clock: $(FINAL_DB)
-	CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(BUILD)/final/$(TOP).spef CHECK_SDC=$(SDC_FILE) \
-	    $(OPENROAD) scripts/check_clock.tcl 2>&1 | tee $(BUILD)/final/check_clock.log
+check-clock: $(SO_DB)
+	CHECK_DEF=$(SO_DEF) CHECK_SPEF=$(SO_DIR)/$(TOP).spef CHECK_SDC=$(SDC_FILE) \
+	    $(OPENROAD) scripts/check_clock.tcl 2>&1 | tee $(SO_DIR)/check_clock.log
 
 # Each bad case must fail, on exactly the rules that its .expected file lists.
 expect_failures = \
@@ -346,13 +353,13 @@ OWN_CHECKS := check-route check-route-notch check-stack check-slvt check-clock c
 SIGNOFF_JOBS ?= 4
 
 .PHONY: signoff
-signoff: $(FINAL_GDS)
+signoff: $(SO_GDS)
 	@status=0; \
 	for check in $(OWN_CHECKS); do \
 	  echo "signoff: make $$check"; \
-	  $(MAKE) --no-print-directory $$check NETLIST=$(BUILD)/final/$(TOP).v || { status=1; echo "signoff: $$check failed"; }; \
+	  $(MAKE) --no-print-directory $$check NETLIST=$(SO_DIR)/$(TOP).v || { status=1; echo "signoff: $$check failed"; }; \
 	done; \
-	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/$(TOP) || status=1; \
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) -D stage=$(SIGNOFF_STAGE) -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/$(TOP) || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------- housekeeping

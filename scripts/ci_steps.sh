@@ -51,8 +51,8 @@ step floorplan_bad make check-floorplan-bad
 # constraints and taps on the placed DEF
 step signoff_early signoff run signoff/goatfish_rnm.toml --early build/place/goatfish_rnm.def --out build/signoff/ci_early
 
-# full-size flow on through the clock tree, routing and the GDS
-step route make final
+# full-size flow on through the clock tree, routing, the ECO and the GDS
+step route make eco
 step route_check make check-route
 step route_notch make check-route-notch
 step route_bad make check-route-bad
@@ -64,12 +64,12 @@ step clock_check make check-clock
 step own_checks_bad make check-stack-bad check-slvt-bad check-clock-bad
 
 # scan shift through every chain and no unknown control output after reset, on the routed netlist
-step scan_check make check-scan NETLIST=build/final/goatfish_rnm.v
-step xprop_check make check-xprop NETLIST=build/final/goatfish_rnm.v
+step scan_check make check-scan NETLIST=build/eco/goatfish_rnm.v
+step xprop_check make check-xprop NETLIST=build/eco/goatfish_rnm.v
 step sim_checks_bad make check-scan-bad check-xprop-bad
 
 # equivalence of the last netlist of the flow to the RTL, and the check's bad input
-step equiv make equiv NETLIST=build/final/goatfish_rnm.v
+step equiv make equiv NETLIST=build/eco/goatfish_rnm.v
 step equiv_bad make equiv-bad
 
 echo "ci: listed misses: ${misses[*]:-none}"

@@ -3,11 +3,11 @@ include = "signoff/goatfish_rnm.limits.toml"
 design = "design.json"
 patience = 3
 
-# The build folder and the routed stage can be named at the command line (-D build=build/NAME,
-# -D stage=eco) to judge another run.
+# The signed-off stage is the ECO on the routed database. The build folder and the stage can be
+# named at the command line (-D build=build/NAME, -D stage=final) to judge another run.
 [vars]
 build = "build"
-stage = "final"
+stage = "eco"
 
 [files]
 synth = "$build/synth/goatfish_rnm.v"
