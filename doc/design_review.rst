@@ -63,7 +63,7 @@ Bench runs are named by their ``+test`` argument (see the testbench section of t
      - Fed only at the outline, at 10% of M7 and 6% of M6 per rail, the north-west arm's checkpoint SRAMs alone drop 65 mV against 18.9 mV allowed.
      - high
      - No change of limits. The chip grid meets the block on its M7 straps, which are the block's supply pins, so sign-off feeds those straps. The block's 3% is counted from its M7 pins down, and the integration notes give each strap's current for the chip's share.
-     - sign-off ir check on the routed layout, and the per-strap currents in the integration notes (not run yet)
+     - sign-off ir check on the routed layout: VDD 2.77%, VSS 2.13% of the supply (estimates, run ``signoff-second``), after the free-list banks got a grid of their own (16.7% and 8.7% before, run ``signoff-first``); the integration notes give the average current per strap
    * - R11
      - ``dsp_ready`` cannot simply enter a register, because a group shown with ``dsp_ready`` high must leave in that cycle, which steers about 1,220 output flops along the south edge.
      - low

@@ -6,7 +6,7 @@ These notes are for the chip team that places ``goatfish_rnm`` in the core. The 
 Outline and pins
 ----------------
 
-The block is an L: a square box with its north-east quarter removed, where decode's micro-op queue sits. The box is sized from the synthesized area at a starting utilization of 56% (216 um at ``SLOTS`` = 7 in run ``place-s7``). No cell, row, strap or wire of the block lies in the notch.
+The block is an L: a square box with its north-east quarter removed, where decode's micro-op queue sits. The box is sized from the synthesized area at a starting utilization of 56% (222.48 um at ``SLOTS`` = 7 in the routed passes of run ``route-s7``). No cell, row, strap or wire of the block lies in the notch.
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +39,7 @@ Input and output delays count from the mean clock arrival at the block's registe
 Power
 -----
 
-The grid is M1 rails with straps on M6 and M7 (11.5% of M7 tracks and 1.4% of M6 tracks in run ``place-s7``). The block's supply pins are its M7 straps, and the chip grid must meet them there. The block's share of the 3% static drop is counted from those pins down. The current of each strap, which the chip needs for its own share of the drop, comes from the sign-off ir check on the routed layout and is not available yet.
+The grid is M1 rails with straps on M7 over the whole block, and M5 and M6 straps over the SRAMs (11.6% of M7 tracks and 1.9% of M6 tracks in the fourth routed pass). The block's supply pins are its M7 straps (41 of VDD, 42 of VSS), and the chip grid must meet them there. The block's share of the 3% static drop is counted from those pins down: 2.77% on VDD and 2.13% on VSS in run ``signoff-second``, at 240 mW. That power, about 343 mA at 0.7 V, is 8.4 mA a VDD strap on average. Both figures rest on the SRAMs' typical-only views and the fixed SRAM powers of the limits, so they are estimates. The current of each strap was not extracted.
 
 Hand-off views
 --------------
@@ -49,4 +49,4 @@ Hand-off views
 Scan
 ----
 
-Full scan in 16 chains. Chain 15 holds the ``fabric_clk`` flops and chains 0 to 14 the ``core_clk`` flops. ``scan_en`` is also the test enable of every clock gate. In run ``place-s7`` four chains are broken after placement repair, which is listed in ``signoff/pending``.
+Full scan in 16 chains. Chain 15 holds the ``fabric_clk`` flops and chains 0 to 14 the ``core_clk`` flops. ``scan_en`` is also the test enable of every clock gate. In the fourth routed pass the core chains hold 998 or 999 flops and the fabric chain 84, and every chain shifts through the ECO's netlist in the scan shift check (``make check-scan``).

@@ -60,3 +60,48 @@ Each run that decided something has a record in this folder. Figures are at SS u
      - 363 tracks
      - 1,969 (router), 2,039 (checker)
      - -
+   * - ``route-s7``, first pass
+     - 951e41c
+     - detailed route
+     - -98.0
+     - -3.57
+     - +3.9 (FF)
+     - -
+     - 1,741 router markers (1,712 on the notch edges); 31 at sign-off
+     - -
+   * - ``route-s7``, second pass
+     - 99c5a44
+     - detailed route
+     - -90.3
+     - -1.66
+     - +6.4 (FF)
+     - 10.6% of the die above 100%
+     - 1,712 router markers, all on the notch edges
+     - -
+   * - ``route-s7``, ECO of the second pass
+     - 99c5a44
+     - ECO, routed again
+     - -251.0
+     - -0.38
+     - +6.7 (FF)
+     - -
+     - 171 router markers off the notch edges
+     - -
+   * - ``route-s7``, third pass; ``signoff-first``
+     - 0982b26
+     - GDS and whole sign-off
+     - -21.6 (flow), +10.5 (sign-off)
+     - -0.08 (flow)
+     - -1.0 (sign-off, FF)
+     - -
+     - 5 shorts at sign-off; V1.S.3 116 in 106 windows
+     - 15,849 + 7,960
+   * - ``route-s7``, fourth pass; ``signoff-second``
+     - 74ac685
+     - GDS and whole sign-off
+     - -1.4 (flow), +27.9 (sign-off)
+     - -0.001 (flow)
+     - +11.6 (sign-off)
+     - -
+     - 0 off the notch edges; V1.S.3 128 in 106 windows
+     - 16,234 + 7,960
