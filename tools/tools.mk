@@ -11,8 +11,5 @@ PNR = laypnr -threads $(THREADS) -no_init -no_splash -exit
 # simulation
 SIM = poppy sim --threads $(THREADS)
 
-# equivalence
-EQUIV = eqcheck --threads $(THREADS)
-
 # detailed routing, on the placement and guides that the route stage writes
 DROUTE = $(PNR)
