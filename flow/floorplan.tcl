@@ -240,16 +240,6 @@ foreach inst [concat $checkpoints $history $banks] {
     $blockage setSoft
 }
 
-# Hold the cells within 12 um of the notch corner to half density. The wires of both notch edges
-# and of stage F turn there, and the third full pass left all five of its last router markers within
-# 4 um of it.
-set corner_dbu [expr {round($quadrant * $dbu)}]
-set reach_dbu [expr {round(12.0 * $dbu)}]
-set blockage [odb::dbBlockage_create $block [expr {$corner_dbu - $reach_dbu}] [expr {$corner_dbu - $reach_dbu}] \
-    [expr {$corner_dbu + $reach_dbu}] [expr {$corner_dbu + $reach_dbu}]]
-$blockage setMaxDensity 50
-$blockage setSoft
-
 # Close the notch to the placer as well, though it holds no rows.
 set q_dbu [expr {round($quadrant * $dbu)}]
 set side_dbu [expr {round($side * $dbu)}]

@@ -34,6 +34,17 @@ proc report_utilization {label} {
     return [expr {$cells / $rows}]
 }
 
+# Hold the cells within 12 um of the notch corner to half density while the placer runs. The wires
+# of both notch edges and of stage F turn there, and the third full pass left all five of its last
+# router markers within 4 um of it. No stage writes the blockage, because a DEF reader takes no
+# placement blockage that is both soft and partial.
+set quadrant_dbu [expr {[[$block getDieArea] xMax] / 2}]
+set reach_dbu [expr {round(12.0 * $dbu)}]
+set corner_blockage [odb::dbBlockage_create $block [expr {$quadrant_dbu - $reach_dbu}] \
+    [expr {$quadrant_dbu - $reach_dbu}] [expr {$quadrant_dbu + $reach_dbu}] [expr {$quadrant_dbu + $reach_dbu}]]
+$corner_blockage setMaxDensity 50
+$corner_blockage setSoft
+
 # A first placement by wire length alone gives the scan chains their order.
 set row_use [report_utilization "before placement"]
 global_placement -skip_io -density [expr {$row_use + 0.1}]
@@ -50,13 +61,8 @@ set_case_analysis 0 [get_ports scan_en]
 set row_use [report_utilization "scan stitched"]
 global_placement -timing_driven -density [expr {$row_use + 0.1}]
 
-# Drop the partial blockage at the notch corner, which served the placer alone. A DEF reader takes
-# no placement blockage that is both soft and partial.
-foreach blockage [$block getBlockages] {
-    if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
-        odb::dbBlockage_destroy $blockage
-    }
-}
+# drop the corner's blockage, which served the placer alone
+odb::dbBlockage_destroy $corner_blockage
 
 # repair slew, load and fanout on the placed wires
 estimate_parasitics -placement
