@@ -105,3 +105,12 @@ Each run that decided something has a record in this folder. Figures are at SS u
      - -
      - 0 off the notch edges; V1.S.3 128 in 106 windows
      - 16,234 + 7,960
+   * - ``route-s7``, ECO of the fourth pass; ``signoff-third``
+     - 74ac685 (flow unchanged in effect at 195aeb0)
+     - ECO, GDS and whole sign-off
+     - +45.3 (flow), +51.9 (sign-off)
+     - 0
+     - +14.6 (sign-off)
+     - -
+     - 0 off the notch edges; V1.S.3 127 in 106 windows
+     - 16,399 + 7,960
