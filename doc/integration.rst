@@ -6,7 +6,7 @@ These notes are for the chip team that places ``goatfish_rnm`` in the core. The 
 Outline and pins
 ----------------
 
-The block is an L: a square box with its north-east quarter removed, where decode's micro-op queue sits. The box is sized from the synthesized area at a starting utilization of 56% (222.48 um at ``SLOTS`` = 7 in the routed passes of run ``route-s7``). No cell, row, strap or wire of the block lies in the notch.
+The block is an L: a square box with its north-east quarter removed, where decode's micro-op queue sits. The box is fixed at 222.48 um with quadrants of 111.24 um (specification, Floorplan), derived once from the frozen netlist at a starting utilization of 56%. No cell, row, strap or wire of the block lies in the notch.
 
 .. list-table::
    :header-rows: 1

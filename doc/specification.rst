@@ -219,7 +219,25 @@ The power grid is M1 rails with straps on M6 and M7, at most 12% of M6 tracks an
 Floorplan
 ---------
 
-The outline is a square bounding box with its north-east quarter removed. The notch holds decode's micro-op queue, so no cell, row, strap or wire of this block lies there. About 9,400 um\ :sup:`2` of cells and 7,960 um\ :sup:`2` of macros at 56% utilization give an L of about 31,000 um\ :sup:`2`, a box of about 204 um and quadrants of about 102 um. The flow sizes the box from the synthesized area.
+The outline is a square bounding box with its north-east quarter removed. The notch holds decode's micro-op queue, so no cell, row, strap or wire of this block lies there.
+
+The outline is fixed, and the chip keeps a hole of this size for the block. It was derived once from the frozen netlist (RTL at ae0989e, ``SLOTS`` = 7): 12,728 um\ :sup:`2` of cells and 7,960 um\ :sup:`2` of macros at 56% starting utilization give an L of 36,943 um\ :sup:`2`, a box of 221.94 um; the quadrant is rounded up to a whole number of row pairs (103 pairs of 0.54 um rows):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - box side
+     - 222.48 um (bounding box 49,497 um\ :sup:`2`, within the goal of 49,500 um\ :sup:`2`)
+   * - quadrant (notch corner)
+     - 111.24 um, at (111.24, 111.24) from the south-west corner
+   * - L
+     - 37,123 um\ :sup:`2`, 55.7% starting utilization for the frozen netlist
+   * - most starting utilization
+     - 60%
+
+The floorplan takes these figures as stated, prints the utilization that the netlist gives over the L, and stops, rather than resize the die, when the netlist fills more than 60% of it or the macro columns need a larger box. The floorplan check holds the die to the same box and quadrant.
 
 .. list-table::
    :header-rows: 1

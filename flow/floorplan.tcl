@@ -111,8 +111,16 @@ set checkpoint_pitch [expr {$checkpoint_width + 2 * $halo + $checkpoint_strip}]
 set bank_pitch [expr {$bank_width + 2 * $halo + $bank_strip}]
 set history_pitch [expr {$history_width + 2 * $halo + $history_strip}]
 
-# Size the L from the netlist at 56% utilization; the box is then 4/3 of the L.
-set box_side [expr {sqrt(($cell_area + $macro_area) / $utilization / 0.75)}]
+# The outline is fixed: the specification (Floorplan) states the box and its quadrant, derived once
+# from the frozen netlist at 56% starting utilization over the L. The chip keeps a hole of this size
+# for the block, so a new netlist never moves the die, the pins or the straps: the floorplan prints
+# the utilization that the netlist gives over the L and stops when the netlist no longer fits.
+set side 222.48
+set quadrant 111.24
+set max_utilization 0.60
+if {abs($quadrant - [snap_up $quadrant [expr {2 * $row_height}]]) > 1e-6 || abs($side - 2 * $quadrant) > 1e-6} {
+    error "floorplan: the box $side um and quadrant $quadrant um are not twice a whole number of row pairs"
+}
 
 # The north-west arm must hold three checkpoint columns of four and, beside the notch, the D
 # register of slots 0 to 3 (two entries of half the decode inputs, in SDFHx1) at 56%; the south-east
@@ -130,17 +138,18 @@ set arm_for_macros [expr {3 * $checkpoint_pitch + $register_strip + 2 * $margin}
 set arm_for_history [expr {2 * $history_height + $stack_gap + 2 * $margin}]
 set column_height [expr {4 * $checkpoint_height + 3 * $stack_gap}]
 set side_for_macros [expr {2 * max($arm_for_macros, $arm_for_history, $column_height + 2 * $margin)}]
-if {$side_for_macros > $box_side} {
-    puts [format "floorplan: the macros set the box (%.1f um against %.1f um at 56%%)" $side_for_macros $box_side]
-    set box_side $side_for_macros
+if {$side_for_macros > $side} {
+    error [format "floorplan: the macros need a box of %.2f um, more than the fixed %.2f um" $side_for_macros $side]
 }
 
-# Put the notch corner on an even row and a whole number of sites.
-set quadrant [snap_up [expr {$box_side / 2}] [expr {2 * $row_height}]]
-set side [expr {2 * $quadrant}]
 set outline_area [expr {0.75 * $side * $side}]
-puts [format "floorplan: box %.2f um, quadrant %.2f um, L %.0f um2, utilization %.1f%%" \
-    $side $quadrant $outline_area [expr {100 * ($cell_area + $macro_area) / $outline_area}]]
+set start_utilization [expr {($cell_area + $macro_area) / $outline_area}]
+puts [format "floorplan: box %.2f um, quadrant %.2f um, L %.0f um2, utilization %.1f%% (%.0f%% sizes the box, at most %.0f%%)" \
+    $side $quadrant $outline_area [expr {100 * $start_utilization}] [expr {100 * $utilization}] [expr {100 * $max_utilization}]]
+if {$start_utilization > $max_utilization} {
+    error [format "floorplan: the netlist fills %.1f%% of the fixed L, over %.0f%%: it no longer fits the outline" \
+        [expr {100 * $start_utilization}] [expr {100 * $max_utilization}]]
+}
 
 # make the die and core, the bounding square less its north-east quadrant
 set die [list 0 0 $side 0 $side $quadrant $quadrant $quadrant $quadrant $side 0 $side]

@@ -10,6 +10,11 @@ from collections import defaultdict
 # Limits of the requirements, and of the floorplan as the layout flow's guide derives them
 HALO_ROWS = 4
 UTILIZATION_RANGE = (54.0, 65.0)
+# The fixed outline of the specification (Floorplan): box side and quadrant in um, and the bounding
+# box's area goal of the sign-off limits
+OUTLINE_SIDE_UM = 222.48
+OUTLINE_QUADRANT_UM = 111.24
+DIE_AREA_GOAL_UM2 = 49500.0
 STRAP_SHARE_LIMITS = {"M6": 12.0, "M7": 20.0}
 FORBIDDEN_LAYERS = {"M8", "M9", "V7", "V8"}
 CORNER_REACH_UM = 5.0
@@ -439,6 +444,21 @@ def component_box(design, lef, component):
     return place_box((0, 0, size[0], size[1]), component["location"], component["orient"], size)
 
 
+def check_outline(design, lef, outline, report, boxes):
+    units = design.units
+    x1, y1, x2, y2 = outline.box
+    width, height = (x2 - x1) / units, (y2 - y1) / units
+    quadrant_x, quadrant_y = (outline.inner_x - x1) / units, (outline.inner_y - y1) / units
+    fixed = all(abs(value - OUTLINE_SIDE_UM) < 0.0005 for value in (width, height)) and \
+        all(abs(value - OUTLINE_QUADRANT_UM) < 0.0005 for value in (quadrant_x, quadrant_y)) and (x1, y1) == (0, 0)
+    area = width * height
+    report.result("fixed outline", fixed and area <= DIE_AREA_GOAL_UM2,
+                  f"box {width:.2f} x {height:.2f} um from ({x1 / units:.2f}, {y1 / units:.2f}), quadrant"
+                  f" {quadrant_x:.2f} x {quadrant_y:.2f} um, bounding box {area:.0f} um2; the specification's"
+                  f" {OUTLINE_SIDE_UM:.2f} um box with {OUTLINE_QUADRANT_UM:.2f} um quadrants, at most"
+                  f" {DIE_AREA_GOAL_UM2:.0f} um2")
+
+
 def check_utilization(design, lef, outline, report, boxes):
     cells = macros = 0.0
     for name, component in design.components.items():
@@ -840,6 +860,7 @@ def main():
         boxes = {name: component_box(design, lef, c) for name, c in design.components.items()}
         macros = [n for n, c in design.components.items()
                   if (lef.macros[c["master"]]["class"] or "").startswith("BLOCK")]
+        check_outline(design, lef, outline, report, boxes)
         check_utilization(design, lef, outline, report, boxes)
         check_notch(design, lef, outline, report, boxes)
         check_keepouts(design, lef, outline, report, boxes, macros)

@@ -117,3 +117,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_throughput_pct"
 min = 100.0
+
+# Outline at RTL freeze: the bounding box of the L that 56% starting utilization gives
+# for the frozen netlist (222.48 um square less its north-east quarter)
+[[goal]]
+figure = "die_area_um2"
+max = 49500.0
