@@ -14,6 +14,9 @@ export THREADS
 export TOP := goatfish_rnm
 export SLOTS ?= 7
 
+# stage that sign-off and the own checks of the routed layout read
+SIGNOFF_STAGE ?= eco
+
 all: synth
 
 # ---------------------------------------------------------------- technology
@@ -126,13 +129,25 @@ $(BUILD)/pictures/%.png: $(BUILD)/%/$(TOP).odb flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/$*/$(TOP).def PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl 2>&1 \
 	    | tee $(@D)/$*.log
 
-# Small picture for the README, from the latest stage given (default: placement)
-README_STAGE ?= place
-.PHONY: readme-picture
-readme-picture: $(BUILD)/$(README_STAGE)/$(TOP).odb flow/picture.tcl
-	mkdir -p doc/images
-	PICTURE_DEF=$(BUILD)/$(README_STAGE)/$(TOP).def PICTURE=doc/images/layout.png PICTURE_WIDTH=480 \
-	    QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl 2>&1 | tee $(BUILD)/pictures/readme.log
+# routed layout with the clock's wiring alone, and the global route's congestion over the tree's placement
+$(BUILD)/pictures/routed.png: $(BUILD)/$(SIGNOFF_STAGE)/$(TOP).odb flow/picture.tcl
+	mkdir -p $(@D)
+	PICTURE_DEF=$(BUILD)/$(SIGNOFF_STAGE)/$(TOP).def PICTURE=$@ PICTURE_WIRING=clock QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) flow/picture.tcl 2>&1 | tee $(@D)/routed.log
+
+$(BUILD)/pictures/congestion.png: $(BUILD)/cts/$(TOP).odb flow/picture.tcl
+	mkdir -p $(@D)
+	PICTURE_DEF=$(BUILD)/cts/$(TOP).def PICTURE=$@ PICTURE_CONGESTION=1 QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) flow/picture.tcl 2>&1 | tee $(@D)/congestion.log
+
+# Small copies for the README and the run records, made with ImageMagick, which CI does not need.
+.PHONY: doc-pictures
+doc-pictures: $(BUILD)/pictures/routed.png $(BUILD)/pictures/place.png $(BUILD)/pictures/congestion.png
+	mkdir -p doc/images runs/images
+	convert $(BUILD)/pictures/routed.png -resize 560x560 -colors 64 doc/images/layout.png
+	convert $(BUILD)/pictures/place.png -resize 560x560 -colors 64 runs/images/place.png
+	convert $(BUILD)/pictures/congestion.png -resize 560x560 -colors 64 runs/images/congestion.png
+	ls -l doc/images/layout.png runs/images/place.png runs/images/congestion.png
 
 check-floorplan: $(PLACE_DB)
 	python3 scripts/check_floorplan.py $(BUILD)/place/$(TOP).def $(LAYOUT_LEFS:%=--lef %) 2>&1 \
@@ -178,7 +193,6 @@ ECO_DB := $(BUILD)/eco/$(TOP).odb
 ECO_GDS := $(BUILD)/eco/$(TOP).gds
 
 # The stage that is signed off and that the own checks read: the ECO on the routed database.
-SIGNOFF_STAGE ?= eco
 SO_DIR := $(BUILD)/$(SIGNOFF_STAGE)
 SO_DB := $(SO_DIR)/$(TOP).odb
 SO_DEF := $(SO_DIR)/$(TOP).def
@@ -374,6 +388,7 @@ ci:
 	scripts/ci_steps.sh
 
 # worst paths by unit and the ready/valid ports, at a stage (default: placement)
+README_STAGE ?= place
 .PHONY: report-stages
 report-stages:
 	REPORT_STAGE=$(README_STAGE) $(PNR) flow/report_stages.tcl 2>&1 | tee $(BUILD)/$(README_STAGE)/stages.log
