@@ -68,8 +68,10 @@ report_share M7 $m7_width $m7_pitch
 # kit's deck wants 45 nm between the 32 nm V6 cuts where pdngen leaves 34.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset [strap_offset M7 0]
-add_pdn_connect -grid core -layers {M1 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 
 # Macros: M5 straps across their M4 supply pins, a pair every 120 M5 tracks (5.76 um) so that the
 # narrowest macro gets one of each, and M6 straps across those up to M7, a pair every 175 tracks
