@@ -13,8 +13,10 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# extract the routed wires for this corner alone. Faults that the router left, such as a
-# short, only warn, so that the views can still be written while markers remain.
+# Extract the routed wires for this corner alone. The kit's rules hold a single typical model
+# (model 0), so SS, TT and FF all get the same RC and differ only in their cell Liberty.
+# Faults that the router left, such as a short, only warn, so that the views can still be written.
+define_process_corner -ext_model_index 0 $::env(TECH7_DIR)/rcx_patterns.rules
 extract_parasitics -ext_model_file $::env(TECH7_DIR)/rcx_patterns.rules -allow_connection_faults
 write_spef $views/${design}_$corner.spef
 read_spef -corner $corner $views/${design}_$corner.spef
