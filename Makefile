@@ -244,6 +244,8 @@ $(BUILD)/%/$(TOP).gds: $(call hashed,$(BUILD)/%/$(TOP).odb flow/gds.py $(TECH7_L
 # Each rule depends on the checksums of its inputs, so that a view is written again only when the
 # content of one of them changes.
 
+.PHONY: check-views check-views-bad
+
 VIEWS_FROM ?= eco
 export VIEWS_FROM
 VIEWS_SRC := $(BUILD)/$(VIEWS_FROM)
@@ -251,6 +253,7 @@ VIEWS_DIR := $(BUILD)/views
 VIEWS_WORK := $(VIEWS_DIR)/work
 VIEW_CORNERS := SS TT FF
 VIEW_RC := $(TECH7_DIR)/rcx_patterns.rules $(TECH7_DIR)/setRC.tcl
+PNR_DIR += $(BUILD)/check_views_bad
 
 # Timing views are written from the SDC without its port drivers, which the top supplies.
 VIEW_SDC := $(VIEWS_WORK)/timing_model.sdc
@@ -299,6 +302,24 @@ $(VIEWS_WORK)/$(TOP)_abstract.lef $(VIEWS_DIR)/$(TOP).v &: $(call hashed,$(VIEWS
 
 $(VIEWS_DIR)/$(TOP).lef: $(VIEWS_WORK)/$(TOP)_abstract.lef $(call hashed,$(VIEWS_SRC)/$(TOP).def scripts/abstract_lef.py)
 	python3 scripts/abstract_lef.py $< $(VIEWS_SRC)/$(TOP).def $@ 2>&1 | tee $(VIEWS_WORK)/abstract_lef.log
+
+# The block's own port timing at each corner, from the routed database and the corner's SPEF alone
+$(VIEWS_WORK)/block_%.rpt: $(call hashed,$(VIEWS_SRC)/$(TOP).odb flow/setup.tcl scripts/block_timing.tcl) \
+                           $(VIEWS_DIR)/$(TOP)_%.spef $(VIEW_SDC)
+	VIEW_CORNER=$* BLOCK_DB=$(VIEWS_SRC)/$(TOP).odb BLOCK_SPEF=$(VIEWS_DIR)/$(TOP)_$*.spef BLOCK_REPORT=$@ \
+	    SDC_FILE=$(VIEW_SDC) $(PNR) scripts/block_timing.tcl 2>&1 | tee $(VIEWS_WORK)/block_$*.log
+
+COMPARE_VIEWS = python3 scripts/compare_views.py --top $(TOP) --def $(VIEWS_SRC)/$(TOP).def \
+                --source-sdc $(SDC_FILE) --source-sdc $(SHIFT_SDC_FILE) $(VIEW_CORNERS:%=--corner %)
+
+check-views: $(VIEW_FILES) $(VIEW_CORNERS:%=$(VIEWS_WORK)/block_%.rpt)
+	$(COMPARE_VIEWS) --views $(VIEWS_DIR) --reports $(VIEWS_WORK) 2>&1 | tee $(VIEWS_WORK)/compare_views.log
+
+# One pin moved in the LEF, one arc changed in the SS Liberty and a source line in the shift SDC
+check-views-bad: $(VIEW_FILES) $(VIEW_CORNERS:%=$(VIEWS_WORK)/block_%.rpt)
+	mkdir -p $(BUILD)/check_bad
+	python3 tests/cases/views_bad.py $(VIEWS_DIR) $(BUILD)/check_views_bad $(VIEWS_SRC)/$(TOP).def
+	$(call expect_failures,views_bad,$(COMPARE_VIEWS) --views $(BUILD)/check_views_bad --reports $(VIEWS_WORK))
 
 # own measurements of the routed layout
 check-stack: $(SO_GDS)
