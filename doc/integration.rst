@@ -44,7 +44,37 @@ The grid is M1 rails with straps on M7 over the whole block, and M5 and M6 strap
 Hand-off views
 --------------
 
-``make views`` writes the LEF abstract and a Liberty view for each of SS, TT and FF, each from a session with that corner alone, from constraints without the port driving cells. It also writes the netlist, the SPEF of each corner and the SDC. The SRAM timing rests on the kit's typical-only models with a 10% derate, so every figure that depends on the SRAMs is an estimate. These views have not been built from a routed layout yet.
+``make views`` writes the views of the routed block, from the ECO stage, into ``build/views``. A view is written again only when the content of one of its inputs changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``goatfish_rnm.gds``
+     - the routed layout with the kit's cells merged in
+   * - ``goatfish_rnm.v``
+     - routed netlist without fill, decap and tap cells
+   * - ``goatfish_rnm.lef``
+     - abstract with the L outline, the pins, and obstructions on M1 to M7
+   * - ``goatfish_rnm.sdc``, ``goatfish_rnm_shift.sdc``
+     - constraints of the functional and the shift mode
+   * - ``goatfish_rnm_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing model of the functional mode at each corner
+   * - ``goatfish_rnm_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - extracted wires of the block
+
+The abstract's ``SIZE`` is the 222.48 um box. The L itself is a polygon on the ``OVERLAP`` layer, and each of M1 to M7 is obstructed over the L and nowhere in the notch, with the pin shapes cut out. The 2,235 signal pins lie on their edges as in the routed DEF (590 on M4, 1,645 on M5), and the supply pins are the M7 straps, ``USE POWER`` and ``USE GROUND``. The kit's technology LEF has its ``OVERLAP`` layer commented out, so your technology LEF must declare it (``LAYER OVERLAP TYPE OVERLAP ; END OVERLAP``) for a tool to take the L from the abstract. The polygon stands last among the obstructions, because OpenROAD drops the rest of the section after a layer that it does not know. Without the layer, the metal obstructions still keep every layer free in the notch.
+
+The kit's extraction rules hold a single typical model, and neither they nor the design rule manual give RC corners. The three SPEF files therefore carry the same RC, and SS, TT and FF differ only in the cells. Add your own margin on the wires if your sign-off asks for maximum RC at SS and minimum RC at FF.
+
+The SDC files hold the constraints as the layout tool reads them after the clock tree, with every value written out and without the helper file that the sources use. Port delays count from the clock pin of one register near the mean clock arrival at all three corners (``-reference_pin``), so that the port budgets hold at every corner. Reading them therefore needs the block's netlist. The driving cells name no library.
+
+Each Liberty view is written in a session with its corner alone, because with several corners loaded the fast view takes the slow clock-to-output, and from the functional SDC without ``set_driving_cell``, because the model would otherwise count the port driver into every arc. The setup and hold arcs include the block's on-chip variation derates but no clock uncertainty. The clock-to-output arcs carry neither, and their tables count the output pin's own wire, given as the pin's capacitance, plus your load. Give the instance the block's derates at the top (0.95 early and 1.05 late on cell delays), so that its outputs read as in the block's own timing, and your own clock uncertainty. The resets have a setup arc against their clock and no hold arc, where the block's SDC bounds them by ``set_max_delay`` without clock latency. ``scan_en`` has no arc, as both modes hold it constant. The SRAM timing rests on the kit's typical-only models with a 10% derate, so every arc that depends on the SRAMs is an estimate.
+
+``make check-views`` times every port of the routed block at each corner alone with its SPEF and compares the views with it, and compares the abstract with the routed DEF (run ``views-compare``).
+
+The Liberty format holds one mode, so the timing views give the functional mode. Shift runs both clocks at 10 ns with 3.0 ns of input and output delay on the scan ports (specification, Budgets) and needs no view of its own: the scan flops' checks on D and SI do not depend on ``scan_en``, and a model written once from the shift SDC at SS came within 0.42 ps of the functional view on every port. Time shift at the top with the functional views under your shift constraints, and the block side with ``goatfish_rnm_shift.sdc``.
 
 Scan
 ----
