@@ -114,3 +114,12 @@ Each run that decided something has a record in this folder. Figures are at SS u
      - -
      - 0 off the notch edges; V1.S.3 127 in 106 windows
      - 16,399 + 7,960
+   * - ``views-compare``
+     - 4299963
+     - hand-off views of the ECO of the fourth pass, compared with the block
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -1,0 +1,93 @@
+Hand-off views against the block
+================================
+
+The views were built with ``make views`` from the ECO stage and compared once with ``make check-views``, at commit 4299963, with ``THREADS=4``. The stage's database, DEF and GDS were copied into the build folder from a finished build, whose finish log gives the figures of the ECO of the fourth routed pass (SS WNS +45.3 ps, hold +33.8 ps at SS and +15.2 ps at FF). Make was therefore given ``-o build/eco/goatfish_rnm.odb -o build/eco/goatfish_rnm.gds`` and rebuilt no stage. Writing the views took about a minute, and each corner's block report about 5 s.
+
+For each corner, ``scripts/block_timing.tcl`` timed the routed database with that corner and its SPEF alone, with every input launched at zero delay on its own clock and no clock uncertainty, and ``scripts/compare_views.py`` compared all 2,233 ports with the corner's Liberty view. The tables give the worst of each group in ps as view / block, and the largest difference of any one port. Setup and hold are at the port, relative to the clock edge at the clock pin; clock-to-output is at the port's load (4 fF, 10 fF on AHB). The ``others`` group holds the two resets, timed against their clocks.
+
+SS:
+
+========  ===  ====  ===========  ===========  =================  =================  =====
+Group     In   Out   Setup        Hold         Clock-out, late    Clock-out, early   Diff
+========  ===  ====  ===========  ===========  =================  =================  =====
+dec_*     855  1     184.7/183.8  185.5/185.5  480.2/479.6        412.2/412.2        2.13
+dsp_*     1    1156  66.0/66.0    139.0/139.0  561.3/561.4        312.2/312.3        0.89
+cmt_*     78   0     -53.2/-53.2  142.2/142.2  -                  -                  0.01
+flush_*   21   0     -23.8/-23.7  163.6/163.6  -                  -                  0.01
+ahb_*     52   34    260.4/260.4  7.1/7.1      282.3/282.1        181.2/181.3        0.38
+scan_*    17   16    64.5/64.5    193.3/193.3  556.7/556.2        156.8/156.9        0.74
+others    2    0     -47.9/-47.9  -            -                  -                  0.00
+========  ===  ====  ===========  ===========  =================  =================  =====
+
+TT:
+
+========  ===  ====  ===========  ===========  =================  =================  =====
+Group     In   Out   Setup        Hold         Clock-out, late    Clock-out, early   Diff
+========  ===  ====  ===========  ===========  =================  =================  =====
+dec_*     855  1     143.5/143.0  146.0/146.0  354.1/353.7        307.6/307.8        2.88
+dsp_*     1    1156  26.2/26.2    116.2/116.2  429.0/429.2        235.5/235.6        0.44
+cmt_*     78   0     -59.2/-59.2  123.1/123.1  -                  -                  0.01
+flush_*   21   0     -29.8/-29.8  134.0/134.0  -                  -                  0.01
+ahb_*     52   34    178.7/178.7  10.7/10.7    199.5/199.3        132.7/132.8        0.25
+scan_*    17   16    35.4/35.4    144.9/144.9  428.3/428.3        114.4/114.5        0.31
+others    2    0     -38.5/-38.5  -            -                  -                  0.00
+========  ===  ====  ===========  ===========  =================  =================  =====
+
+FF:
+
+========  ===  ====  ===========  ===========  =================  =================  =====
+Group     In   Out   Setup        Hold         Clock-out, late    Clock-out, early   Diff
+========  ===  ====  ===========  ===========  =================  =================  =====
+dec_*     855  1     121.0/120.6  122.7/122.7  284.5/284.1        245.8/245.9        2.85
+dsp_*     1    1156  5.2/5.2      105.8/105.8  355.7/355.7        191.4/191.5        0.53
+cmt_*     78   0     -56.9/-56.9  111.4/111.4  -                  -                  0.01
+flush_*   21   0     -33.6/-33.6  115.8/115.8  -                  -                  0.01
+ahb_*     52   34    131.8/131.8  14.7/14.7    152.5/152.4        104.5/104.6        0.19
+scan_*    17   16    20.1/20.1    118.1/118.1  357.8/357.6        90.4/90.6          0.43
+others    2    0     -32.9/-32.9  -            -                  -                  0.00
+========  ===  ====  ===========  ===========  =================  =================  =====
+
+The first comparison failed on every output port. The timing model's clock-to-output arcs carry no derate, and their load axis is the driver's whole load, with the block's own wire given as the output pin's capacitance. Read at the port's load alone and without derates, the views were up to 88 ps short of the block's late arrival at SS (``scan_out[2]``, whose own wire is 19.1 fF against the port's 4 fF). The check now reads an output arc at the pin's capacitance plus the port's load and applies the SDC's derates (1.05 late, 0.95 early), as a top with the block's derates will:
+
+==========================  ===============  ===============
+SS, clock-out late / early  Before           After
+==========================  ===============  ===============
+dec_*                       456.6 / 433.3    480.2 / 412.2
+dsp_*                       508.0 / 328.3    561.3 / 312.2
+ahb_*                       265.7 / 176.9    282.3 / 181.2
+scan_*                      517.8 / 153.7    556.7 / 156.8
+block                       561.4 / 312.3    (unchanged)
+largest port difference     87.7 ps          0.89 ps
+==========================  ===============  ===============
+
+The inputs matched from the start, except two. The views put 2.1 to 2.9 ps more setup on ``dec_imm[73]`` and ``dec_imm[82]`` than the block's own timing at every corner, with the same path and clock edge; the cause was not found. That side is safe, so the check allows 5 ps of pessimism and 1 ps of optimism.
+
+.. code-block:: text
+
+   compare_views: PASS: outline: SIZE 222.48 by 222.48 um against the die's box; the OVERLAP layer holds the die's 6-corner outline, 12374.3 um2 of notch
+   compare_views: PASS: obstructions: M1 to M7 cover the L around the pins, nothing in the notch
+   compare_views: PASS: pins: 2237 pins match the DEF in direction, use, layer and box, signal pins on the outline
+   compare_views: PASS: supply pins: VDD POWER 41 shapes, 41 M7 straps in SPECIALNETS, VSS GROUND 42 shapes, 42 M7 straps in SPECIALNETS
+   compare_views: PASS: SS timing: 2233 ports within 1.0 ps optimistic and 5.0 ps pessimistic
+   compare_views: 15 passed, 0 failed
+
+``make check-views-bad`` failed on exactly its three faults:
+
+.. code-block:: text
+
+   compare_views: FAIL: sdc shift: line 2: source is no SDC command; line 2: variable or file path: source /opt/signoff/sdc.tcl
+   compare_views: FAIL: pin dsp_valid: LEF OUTPUT SIGNAL M5 (74.712, 0.0, 74.736, 0.096); DEF OUTPUT SIGNAL M5 (74.64, 0.0, 74.664, 0.096)
+   compare_views: FAIL: SS dec_* setup: 1 ports off: dec_valid view 48.94 block 68.942
+   views_bad: every broken rule was found
+
+By hand, the check also failed on a missing SPEF, a block report cut short, a report line it could not read, a stray token in a Liberty file, a Liberty view without one pin, an unknown LEF statement, an obstruction on M8, an obstruction in the notch and an abstract without the overlap polygon.
+
+Two further runs were made once and are not part of the check. A timing model written from the shift SDC at SS came within 0.42 ps of the functional view on every port. An FF view written in a session with SS loaded as well came out as the single-corner one and passed the check.
+
+Not compared, or weak:
+
+* The block's timing comes from the same timer that wrote the views, so the check shows that the views carry the block's timing, not that another timer agrees. OpenSTA on the delivered netlist and SS SPEF, run once by hand, read the hold slack of ``dec_valid`` 7.3 ps better (74.2 against 66.9 ps), from the early delay of one AO33x2.
+* Arcs are compared only at the slews and loads of the block report (ideal edges at the ports, 4 and 10 fF). Minimum period, pulse width and clock insertion arcs, pin capacitances, limits and leakage are not compared.
+* The GDS is checked only for its header, the SPEF files for theirs, and the netlist only for having no fill, decap or tap cell.
+* All three SPEF files hold the kit's one typical RC model, so SS and FF carry no RC corner.
+* The kit's technology LEF does not declare the ``OVERLAP`` layer, so a reader warns on it unless the chip's technology LEF declares it.
