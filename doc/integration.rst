@@ -70,7 +70,7 @@ The kit's extraction rules hold a single typical model, and neither they nor the
 
 The SDC files hold the constraints as the layout tool reads them after the clock tree, with every value written out and without the helper file that the sources use. Port delays count from the clock pin of one register near the mean clock arrival at all three corners (``-reference_pin``), so that the port budgets hold at every corner. Reading them therefore needs the block's netlist. The driving cells name no library.
 
-Each Liberty view is written in a session with its corner alone, because with several corners loaded the fast view takes the slow clock-to-output, and from the functional SDC without ``set_driving_cell``, because the model would otherwise count the port driver into every arc. The setup and hold arcs include the block's on-chip variation derates but no clock uncertainty. The clock-to-output arcs carry neither, and their tables count the output pin's own wire, given as the pin's capacitance, plus your load. Give the instance the block's derates at the top (0.95 early and 1.05 late on cell delays), so that its outputs read as in the block's own timing, and your own clock uncertainty. The resets have a setup arc against their clock and no hold arc, where the block's SDC bounds them by ``set_max_delay`` without clock latency. ``scan_en`` has no arc, as both modes hold it constant. The SRAM timing rests on the kit's typical-only models with a 10% derate, so every arc that depends on the SRAMs is an estimate.
+Each Liberty view is written in a session with its corner alone, because with several corners loaded a fast view can take the slow clock-to-output and hide hold at the top, and from the functional SDC without ``set_driving_cell``, because the model would otherwise count the port driver into every arc. The setup and hold arcs include the block's on-chip variation derates but no clock uncertainty. The clock-to-output arcs carry neither, and their tables count the output pin's own wire, given as the pin's capacitance, plus your load. Give the instance the block's derates at the top (0.95 early and 1.05 late on cell delays), so that its outputs read as in the block's own timing, and your own clock uncertainty. The resets have a setup arc against their clock and no hold arc, where the block's SDC bounds them by ``set_max_delay`` without clock latency. ``scan_en`` has no arc, as both modes hold it constant. The SRAM timing rests on the kit's typical-only models with a 10% derate, so every arc that depends on the SRAMs is an estimate.
 
 ``make check-views`` times every port of the routed block at each corner alone with its SPEF and compares the views with it, and compares the abstract with the routed DEF (run ``views-compare``).
 

@@ -91,7 +91,7 @@ def place(rect, origin, orient):
     return (min(xs), min(ys), max(xs), max(ys))
 
 
-# ---------------------------------------------------------------- DEF: units, die and pins
+# ---------------------------------------------------------------- DEF: units, die, pins and straps
 
 def read_def(path):
     units = die = None
