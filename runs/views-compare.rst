@@ -1,7 +1,7 @@
 Hand-off views against the block
 ================================
 
-The views were built with ``make views`` from the ECO stage and compared once with ``make check-views``, at commit 4299963, with ``THREADS=4``. The stage's database, DEF and GDS were copied into the build folder from a finished build, whose finish log gives the figures of the ECO of the fourth routed pass (SS WNS +45.3 ps, hold +33.8 ps at SS and +15.2 ps at FF). Make was therefore given ``-o build/eco/goatfish_rnm.odb -o build/eco/goatfish_rnm.gds`` and rebuilt no stage. Writing the views took about a minute, and each corner's block report about 5 s.
+The views were built with ``make views`` from the ECO stage and compared once with ``make check-views``, at commit 4299963, with ``THREADS=4``. The stage's database, DEF and GDS were copied into the build folder from a finished build, whose finish log gives the figures of the ECO of the fourth routed pass (SS WNS +45.3 ps, hold +33.8 ps at SS and +15.2 ps at FF). Make was therefore given ``-o build/eco/goatfish_rnm.odb -o build/eco/goatfish_rnm.gds`` and rebuilt no stage. Both targets passed again at commit 6bc3c30, whose changes since are in comments and documents. Writing the views took about a minute, and each corner's block report about 5 s.
 
 For each corner, ``scripts/block_timing.tcl`` timed the routed database with that corner and its SPEF alone, with every input launched at zero delay on its own clock and no clock uncertainty, and ``scripts/compare_views.py`` compared all 2,233 ports with the corner's Liberty view. The tables give the worst of each group in ps as view / block, and the largest difference of any one port. Setup and hold are at the port, relative to the clock edge at the clock pin; clock-to-output is at the port's load (4 fF, 10 fF on AHB). The ``others`` group holds the two resets, timed against their clocks.
 
