@@ -74,7 +74,7 @@ Each Liberty view is written in a session with its corner alone, because with se
 
 ``make check-views`` times every port of the routed block at each corner alone with its SPEF and compares the views with it, and compares the abstract with the routed DEF (run ``views-compare``).
 
-The Liberty format holds one mode, so the timing views give the functional mode. Shift runs both clocks at 10 ns with 3.0 ns of input and output delay on the scan ports (specification, Budgets) and needs no view of its own: the scan flops' checks on D and SI do not depend on ``scan_en``, and a model written once from the shift SDC at SS came within 0.42 ps of the functional view on every port. Time shift at the top with the functional views under your shift constraints, and the block side with ``goatfish_rnm_shift.sdc``.
+The Liberty format holds one mode, so the timing views give the functional mode. Shift runs both clocks at 10 ns with 3.0 ns of input and output delay on the scan ports (specification, Budgets). It needs no view of its own, because the scan flops' checks on D and SI do not depend on ``scan_en``. A model written once from the shift SDC at SS came within 0.42 ps of the functional view on every port. Time shift at the top with the functional views under your shift constraints, and the block side with ``goatfish_rnm_shift.sdc``.
 
 Scan
 ----
