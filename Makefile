@@ -170,6 +170,7 @@ check-floorplan-bad:
 # which are rewritten only when a checksum changes, so that a stage runs again only when the content
 # of one of its inputs has changed.
 
+.PHONY: check-floorplan-routed check-floorplan-routed-bad check-outline-bad
 .PHONY: cts route eco gds views final check-stack check-slvt check-clock check-route check-route-notch check-route-bad check-stack-bad check-slvt-bad \
         check-clock-bad
 
@@ -346,6 +347,26 @@ check-slvt: $(SO_DB)
 check-route: $(SO_DB)
 	python3 scripts/check_route.py $(SO_DIR)/finish.log 2>&1 | tee $(SO_DIR)/check_route.log
 
+# The routed layout's outline, notch, pins, layers and strap shares
+check-floorplan-routed: $(SO_DB)
+	python3 scripts/check_floorplan.py --routed $(SO_DEF) $(LAYOUT_LEFS:%=--lef %) 2>&1 \
+	    | tee $(SO_DIR)/check_floorplan_routed.log
+
+# A netlist with 8,000 flops more than synthesis gives must stop the floorplan of the fixed outline.
+check-outline-bad: $(SYNTH_NETLIST) $(TECH7_LEF)
+	mkdir -p $(BUILD)/check_outline_bad
+	python3 tests/cases/outline_bad_netlist.py $(SYNTH_NETLIST) $(BUILD)/check_outline_bad/netlist.v 8000
+	if SYNTH_NETLIST=$(BUILD)/check_outline_bad/netlist.v BUILD_DIR=$(BUILD)/check_outline_bad \
+	    $(PNR) flow/floorplan.tcl > $(BUILD)/check_outline_bad/floorplan.log 2>&1; then \
+	    tail -5 $(BUILD)/check_outline_bad/floorplan.log; echo "check-outline-bad: the floorplan took the netlist"; exit 1; fi
+	grep "no longer fits the outline" $(BUILD)/check_outline_bad/floorplan.log
+	echo "check-outline-bad: the floorplan stopped"
+
+check-floorplan-routed-bad:
+	mkdir -p $(BUILD)/check_bad
+	$(call expect_failures,floorplan_routed_bad,python3 scripts/check_floorplan.py --routed \
+	    tests/cases/floorplan_bad.def $(LAYOUT_LEFS:%=--lef %))
+
 check-route-notch: $(SO_DB)
 	python3 scripts/check_route.py --notch $(SO_DIR)/finish.log 2>&1 | tee $(SO_DIR)/check_route_notch.log
 
@@ -422,7 +443,7 @@ include tools/equiv.mk
 # ---------------------------------------------------------------- sign-off
 # make signoff builds the routed GDS from the committed files, runs the project's own checks on it
 # and then the sign-off command, and fails if any of them fails. It runs outside CI.
-OWN_CHECKS := check-route check-route-notch check-stack check-slvt check-clock check-scan check-xprop equiv
+OWN_CHECKS := check-route check-route-notch check-floorplan-routed check-stack check-slvt check-clock check-scan check-xprop equiv
 SIGNOFF_JOBS ?= 4
 
 .PHONY: signoff

@@ -842,6 +842,8 @@ def main():
     parser = argparse.ArgumentParser(description="Holds a placed DEF to the floorplan and scan targets.")
     parser.add_argument("def_file")
     parser.add_argument("--lef", action="append", required=True, help="technology LEF first, then cells and macros")
+    parser.add_argument("--routed", action="store_true",
+                        help="a routed DEF: only the outline, the notch, the pins, the layers and the strap shares")
     args = parser.parse_args()
 
     report = Report()
@@ -861,14 +863,18 @@ def main():
         macros = [n for n, c in design.components.items()
                   if (lef.macros[c["master"]]["class"] or "").startswith("BLOCK")]
         check_outline(design, lef, outline, report, boxes)
-        check_utilization(design, lef, outline, report, boxes)
+        if not args.routed:
+            check_utilization(design, lef, outline, report, boxes)
         check_notch(design, lef, outline, report, boxes)
-        check_keepouts(design, lef, outline, report, boxes, macros)
+        if not args.routed:
+            check_keepouts(design, lef, outline, report, boxes, macros)
         check_pins(design, lef, outline, report)
-        check_macros(design, lef, outline, report, boxes, macros)
+        if not args.routed:
+            check_macros(design, lef, outline, report, boxes, macros)
         check_layers(design, lef, report)
         check_strap_shares(design, lef, outline, report)
-        check_scan(design, lef, report)
+        if not args.routed:
+            check_scan(design, lef, report)
     except Exception as error:
         report.result("reading the design", False, f"{type(error).__name__}: {error}")
     print(f"check_floorplan: {report.passed} passed, {report.failed} failed")

@@ -47,6 +47,7 @@ step pictures make pictures
 # own holds on the placed design, and the check's bad input
 step floorplan_check make check-floorplan
 step floorplan_bad make check-floorplan-bad
+step outline_bad make check-outline-bad
 
 # constraints and taps on the placed DEF
 step signoff_early signoff run signoff/goatfish_rnm.toml --early build/place/goatfish_rnm.def --out build/signoff/ci_early
@@ -55,6 +56,8 @@ step signoff_early signoff run signoff/goatfish_rnm.toml --early build/place/goa
 step route make eco
 step route_check make check-route
 step route_notch make check-route-notch
+step floorplan_routed make check-floorplan-routed
+step floorplan_routed_bad make check-floorplan-routed-bad
 step route_bad make check-route-bad
 
 # own measurements of the routed layout, and their bad inputs
