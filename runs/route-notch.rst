@@ -1,0 +1,73 @@
+Router markers on the notch edges
+=================================
+
+Every routed pass up to commit a51dff2 ended with 1,712 router markers, two on each of the 856
+ports on the notch edges, and none anywhere else. The router names the cause itself:
+
+.. code-block:: text
+
+   [WARNING DRT-9950] 1712 violations lie between ports or fixed metal and a notch of the die,
+   which counts as an obstruction (first: dec_ctrl[0]). No wire mends them.
+   Violations left: 488 Lef58SpacingEndOfLine on M5, 488 Short on M5,
+   368 Lef58SpacingEndOfLine on M4, 368 Short on M4.
+
+One pair, on ``dec_valid`` (an M4 port on the notch's west-facing edge):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shape
+     - Layer
+     - Box (um)
+   * - port ``dec_valid``
+     - M4
+     - (111.144, 115.584) to (111.240, 115.608)
+   * - notch, as the router takes it
+     - every layer
+     - from x = 111.240, for y above 111.240
+   * - marker ``Short``
+     - M4
+     - (111.239, 115.584) to (111.241, 115.608)
+   * - marker ``Lef58SpacingEndOfLine``
+     - M4
+     - (111.240, 115.544) to (111.240, 115.648)
+
+The port ends exactly on the notch edge, as a port of a block must. The router makes the part of
+the die's bounding box outside the L into an obstruction that keeps the layers' spacing rules, so
+a port that touches it is a short and a line-end spacing fault against it. The markers are the
+router's model, not metal. Sign-off read the same kind of layout in run ``signoff-third`` and passed
+``routing`` and ``lvs`` (opens, shorts, ports) with all 1,712 of these markers present, and in the
+deck's drawn windows of run ``drc-v1`` (commit a51dff2) no marker of any rule lies on a notch edge.
+
+Change
+------
+
+The detailed routing stage now routes in a die of the L's bounding box and draws the notch as an
+obstruction on M1 to M7 with no spacing of its own (``setMinSpacing 0``), exactly over the notch.
+It restores the L and removes the obstruction before it writes the routed DEF. Every port keeps
+its place on its notch edge. Two trials on the global routes of commit fdb4d0a, judged before
+being put in the flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Notch as drawn for the router
+     - Markers
+     - Wire pieces in the notch
+   * - the L (flow up to fdb4d0a)
+     - 1,712, all on the notch edges
+     - 0
+   * - bounding box, no obstruction
+     - 0
+     - 266 (one net 55 um deep)
+   * - bounding box, obstruction set back 0.1 um, layer spacing
+     - 0
+     - 41 (within 54 nm of an edge)
+   * - bounding box, obstruction on the edges, no spacing
+     - 0
+     - 0
+
+The last is in the flow. ``make check-floorplan-routed`` now holds the routed layout to the
+outline, the notch (no cell, row, wire or via in it), the pins on their edges, the layers and the
+strap shares, and its bad case fails on each. The ``route_notch`` row leaves ``signoff/pending``.
+The full run with the change is recorded in ``runs/signoff-fourth.rst``.
