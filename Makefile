@@ -335,6 +335,26 @@ check-views-bad: $(VIEW_FILES) $(VIEW_CORNERS:%=$(VIEWS_WORK)/block_%.rpt)
 	python3 tests/cases/views_bad.py $(VIEWS_DIR) $(BUILD)/check_views_bad $(VIEWS_SRC)/$(TOP).def
 	$(call expect_failures,views_bad,$(COMPARE_VIEWS) --views $(BUILD)/check_views_bad --reports $(VIEWS_WORK))
 
+# ---------------------------------------------------------------- integration figures
+# Figures of the integration notes from the signed-off stage
+
+FIGURES_DIR := $(BUILD)/integration
+FIGURE_CLOCKS := $(VIEW_CORNERS:%=$(FIGURES_DIR)/clock_%.txt)
+PNR_DIR += $(FIGURES_DIR)
+
+# Clock insertion of one corner, in a session with that corner alone and the view's SPEF. The views must come from
+# the same stage, as their SPEF and reference registers are read. The SPEF checksums are kept, as make would
+# otherwise delete them as intermediate files and run every corner again.
+.SECONDARY: $(call hashed,$(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.spef))
+$(FIGURES_DIR)/clock_%.txt: $(call hashed,$(SO_DB) $(VIEWS_DIR)/$(TOP)_%.spef $(VIEWS_DIR)/$(TOP).sdc flow/setup.tcl \
+                            scripts/clock_insertion.tcl)
+	@if [ "$(VIEWS_FROM)" != "$(SIGNOFF_STAGE)" ]; then \
+	    echo "integration figures: the views are of $(VIEWS_FROM), not of $(SIGNOFF_STAGE)"; exit 1; fi
+	mkdir -p $(@D)
+	FIGURE_CORNER=$* FIGURE_DB=$(SO_DB) FIGURE_SPEF=$(VIEWS_DIR)/$(TOP)_$*.spef \
+	    FIGURE_HANDOFF_SDC=$(VIEWS_DIR)/$(TOP).sdc FIGURE_OUTPUT=$@ $(PNR) scripts/clock_insertion.tcl 2>&1 \
+	    | tee $(@D)/clock_$*.log
+
 # own measurements of the routed layout
 check-stack: $(SO_GDS)
 	python3 scripts/check_stack.py $(SO_DEF) $(LAYOUT_LEFS:%=--lef %) --gds $(SO_GDS) --lyt $(KIT_LYT) 2>&1 \
