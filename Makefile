@@ -336,10 +336,16 @@ check-views-bad: $(VIEW_FILES) $(VIEW_CORNERS:%=$(VIEWS_WORK)/block_%.rpt)
 	$(call expect_failures,views_bad,$(COMPARE_VIEWS) --views $(BUILD)/check_views_bad --reports $(VIEWS_WORK))
 
 # ---------------------------------------------------------------- integration figures
-# Figures of the integration notes from the signed-off stage
+# Figures of the integration notes from the signed-off stage, and from the sign-off folder SIGNOFF_OUT where it holds
+# the static IR output (signoff run ... --only ir,power --out FOLDER gives one).
 
+.PHONY: integration-figures integration-figures-bad signoff-out-listing
+
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
 FIGURES_DIR := $(BUILD)/integration
 FIGURE_CLOCKS := $(VIEW_CORNERS:%=$(FIGURES_DIR)/clock_%.txt)
+FIGURE_SCRIPTS := scripts/integration_figures.py scripts/check_floorplan.py scripts/check_scan.py scripts/netlist.py \
+                  scripts/simulate.py
 PNR_DIR += $(FIGURES_DIR)
 
 # Clock insertion of one corner, in a session with that corner alone and the view's SPEF. The views must come from
@@ -354,6 +360,31 @@ $(FIGURES_DIR)/clock_%.txt: $(call hashed,$(SO_DB) $(VIEWS_DIR)/$(TOP)_%.spef $(
 	FIGURE_CORNER=$* FIGURE_DB=$(SO_DB) FIGURE_SPEF=$(VIEWS_DIR)/$(TOP)_$*.spef \
 	    FIGURE_HANDOFF_SDC=$(VIEWS_DIR)/$(TOP).sdc FIGURE_OUTPUT=$@ $(PNR) scripts/clock_insertion.tcl 2>&1 \
 	    | tee $(@D)/clock_$*.log
+
+# The sign-off folder may lack its IR output, which the script reports, so its files are listed with their checksums
+# and the list is rewritten only when it differs.
+$(FIGURES_DIR)/signoff_out.sha256: signoff-out-listing
+	@mkdir -p $(@D)
+	@{ echo "$(SIGNOFF_OUT)"; for file in report.json ir/VDD.current.csv ir/VSS.current.csv; do \
+	    if [ -f $(SIGNOFF_OUT)/$$file ]; then sha256sum $(SIGNOFF_OUT)/$$file; else echo "missing $$file"; fi; \
+	  done; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "hash: $(SIGNOFF_OUT) changed"; fi
+
+FIGURES = python3 scripts/integration_figures.py --netlist $(SO_DIR)/$(TOP).v $(FIGURE_CLOCKS:%=--clock %)
+
+integration-figures: $(FIGURES_DIR)/figures.txt
+
+$(FIGURES_DIR)/figures.txt: $(call hashed,$(SO_DEF) $(SO_DIR)/$(TOP).v $(FIGURE_SCRIPTS)) $(FIGURE_CLOCKS) \
+                            $(FIGURES_DIR)/signoff_out.sha256
+	$(FIGURES) --def $(SO_DEF) --signoff $(SIGNOFF_OUT) --stage $(SIGNOFF_STAGE) --output $@ 2>&1 \
+	    | tee $(@D)/figures.log
+
+# A DEF without the pins of the north-facing notch edge, and a sign-off folder without the VDD current
+integration-figures-bad: $(call hashed,$(SO_DIR)/$(TOP).v $(FIGURE_SCRIPTS)) $(FIGURE_CLOCKS)
+	mkdir -p $(BUILD)/check_bad
+	python3 tests/cases/figures_bad_signoff.py tests/cases/figures_bad.def $(BUILD)/check_bad/figures_bad_signoff
+	$(call expect_failures,figures_bad,$(FIGURES) --def tests/cases/figures_bad.def \
+	    --signoff $(BUILD)/check_bad/figures_bad_signoff --stage bad --output $(BUILD)/check_bad/figures_bad.txt)
 
 # own measurements of the routed layout
 check-stack: $(SO_GDS)
