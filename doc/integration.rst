@@ -1,45 +1,347 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``goatfish_rnm`` in the core. The ports and their rules are in the interface document, and the floorplan and budgets in the specification.
+``goatfish_rnm`` is a flat hardened block in the shape of an L, on ASAP7 cut to seven metal layers, and you place it in the core with decode's micro-op queue in its notch. These notes give what you need to place, connect, time, power and test it. The ports and their rules are in the Goatfish-RNM interface, and the floorplan and budgets in the Goatfish-RNM specification.
+
+The figures of the layout come from ``make integration-figures``, which writes ``build/integration/figures.txt`` from the signed-off stage (``SIGNOFF_STAGE``, by default ``eco``) and from a sign-off folder with the static IR output (``SIGNOFF_OUT``, by default the folder that ``make signoff`` writes). The figures given here were made on stage ``eco`` of a routed build that is not the release layout (DEF sha256 ``ef7774d4``), with the power and IR output of ``signoff run signoff/goatfish_rnm.toml --only ir,power`` on the same DEF. Every table that holds such a figure says so in its title. These figures will be refreshed from the release run. Figures without that mark are set by the constraints or the specification and do not change with the layout.
 
 Outline and pins
 ----------------
 
-The block is an L: a square box with its north-east quarter removed, where decode's micro-op queue sits. The box is fixed at 222.48 um with quadrants of 111.24 um (specification, Floorplan), derived once from the frozen netlist at a starting utilization of 56%. No cell, row, strap or wire of the block lies in the notch.
+The block is a square box of 222.48 um with its north-east quarter removed (Goatfish-RNM specification, section Floorplan). The box and the quadrant are fixed, so a new netlist never moves the outline, the pins or the straps.
 
-.. list-table::
+.. list-table:: Corners of the L, in um from the block's origin (stage eco, make integration-figures)
+   :header-rows: 1
+
+   * - Corner
+     - x
+     - y
+   * - 1 (south-west)
+     - 0.00
+     - 0.00
+   * - 2 (north-west)
+     - 0.00
+     - 222.48
+   * - 3
+     - 111.24
+     - 222.48
+   * - 4 (notch corner)
+     - 111.24
+     - 111.24
+   * - 5
+     - 222.48
+     - 111.24
+   * - 6 (south-east)
+     - 222.48
+     - 0.00
+
+The notch is the square from (111.24, 111.24) to (222.48, 222.48). The L covers 37,123 um\ :sup:`2` of the 49,497 um\ :sup:`2` box. The die of the layout is the six-corner polygon itself, so no row, cell, strap or wire of the block lies in the notch, and the abstract obstructs M1 to M7 over the L only. The pin shapes on the two notch edges end at the edge and lie inside the L. You can therefore use every layer in the notch, keeping the usual spacing to those pins. The block has no shape on M8, M9, V7 or V8, so you can route over it on M8 and above.
+
+.. list-table:: Signal pins by edge and layer (stage eco, make integration-figures)
    :header-rows: 1
 
    * - Edge
+     - Layer
      - Pins
-   * - notch, west-facing
-     - decode slots 0 to 2
-   * - notch, north-facing
-     - decode slots 3 to 6
-   * - notch corner
-     - ``dec_valid``, ``dec_ready``
-   * - south
-     - dispatch, in slot order
+     - Ports
    * - west
-     - commit, flush, AHB-Lite, clocks, resets, scan
+     - M4
+     - 222
+     - ``ahb_*``, ``cmt_*``, ``flush_*``, ``scan_en``, ``scan_in[0:15]``, ``scan_out[0:15]``, ``core_clk``, ``core_rst_n``, ``fabric_clk``, ``fabric_rst_n``
+   * - south
+     - M5
+     - 1,157
+     - every ``dsp_*`` port, ``dsp_ready`` among them
+   * - notch, west-facing
+     - M4
+     - 368
+     - ``dec_valid``, ``dec_ready`` and decode slots 0 to 2 (for example ``dec_imm[0:191]``, ``dec_ctrl[0:71]``)
+   * - notch, north-facing
+     - M5
+     - 488
+     - decode slots 3 to 6 (for example ``dec_imm[192:447]``, ``dec_ctrl[72:167]``)
 
-Pins are on M4 and M5. The flow places every pin by query from its name and bit, so the order along each edge follows the slot order of the packed buses.
+No signal pin lies on another edge, and the 2,235 signal pins are all on M4 and M5. The order along each edge follows the slot order of the packed buses, and ``dec_valid`` and ``dec_ready`` stand nearest the notch corner, with the first pin about 4.3 um from it on both notch edges. The west pins all lie in the south-west quadrant. ``figures.txt`` lists every bus on each edge. The supply pins are the block's M7 straps, 0.16 um wide: 41 of ``VDD`` and 42 of ``VSS``.
 
-Clocks and resets
------------------
+Clocks
+------
 
-``core_clk`` (870 ps) and ``fabric_clk`` (2.5 ns) are asynchronous to each other. Every crossing is synchronized inside the block and bounded to 870 ps by ``set_max_delay`` in the constraints, so the chip needs no exception of its own between the two clocks. Both resets are asserted asynchronously and released through a synchronizer in their own domain. Their minimum lengths (4 cycles of their clock) are derived in the specification.
+``core_clk`` (870 ps) and ``fabric_clk`` (2.5 ns) are asynchronous to each other. Every crossing is synchronized inside the block and bounded to 870 ps by ``set_max_delay`` in the constraints, so the chip needs no exception of its own between the two clocks.
+
+The insertion delay of a clock pin below is its latency from the block's clock port, taken midway between the early and late arrival so that the block's derates drop out. Each corner was timed in a session with that corner's Liberty and SPEF alone.
+
+.. list-table:: Clock insertion delay at the registers in ps (stage eco, make integration-figures)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Min
+     - Mean
+     - Max
+     - Skew
+   * - ``core_clk``
+     - SS
+     - 14,973
+     - 238.8
+     - 247.7
+     - 267.9
+     - 29.1
+   * - ``core_clk``
+     - TT
+     - 14,973
+     - 178.7
+     - 190.3
+     - 203.2
+     - 24.5
+   * - ``core_clk``
+     - FF
+     - 14,973
+     - 145.0
+     - 158.1
+     - 170.3
+     - 25.4
+   * - ``fabric_clk``
+     - SS
+     - 86
+     - 73.6
+     - 74.2
+     - 75.0
+     - 1.4
+   * - ``fabric_clk``
+     - TT
+     - 86
+     - 54.8
+     - 55.6
+     - 56.5
+     - 1.7
+   * - ``fabric_clk``
+     - FF
+     - 86
+     - 44.3
+     - 45.2
+     - 46.2
+     - 1.9
+
+The 24 SRAMs are clocked by ``core_clk`` alone, each through a buffer fed from a leaf net of the register tree. Their clock pins are reached 1 to 53 ps after the registers' mean at SS.
+
+.. list-table:: Clock insertion delay of ``core_clk`` at the SRAM clock pins in ps (stage eco, make integration-figures)
+   :header-rows: 1
+
+   * - Corner
+     - Min
+     - Mean
+     - Max
+     - Min and max less the registers' mean
+   * - SS
+     - 249.1
+     - 275.7
+     - 300.7
+     - +1.4 to +53.0
+   * - TT
+     - 193.1
+     - 208.6
+     - 224.1
+     - +2.8 to +33.8
+   * - FF
+     - 161.2
+     - 170.9
+     - 181.8
+     - +3.1 to +23.7
+
+The port delays of the hand-off SDC count from the clock pin of one reference register of each clock (``-reference_pin``), which on stage eco is ``u_decode_buffer.entry[0][1][101]$_DFFE_PP_/CLK`` on ``core_clk`` and ``u_ahb_fabric.hrdata_q[10]$_SDFF_PP0_/CLK`` on ``fabric_clk``. The port budgets therefore assume no skew between the registers of your units at the other end of a port and this reference register. Any skew that your clock tree leaves between them comes out of the budget. The spread of the block's own registers around the reference is timed inside the block and is part of its views, so you do not budget it again. Balance your tree against the reference arrival below as the block's insertion delay.
+
+.. list-table:: Reference registers of the port budgets in ps (stage eco, make integration-figures)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Reference arrival
+     - Reference less the mean
+     - Registers from the reference
+   * - ``core_clk``
+     - SS
+     - 242.7
+     - -5.0
+     - -4.0 to +25.2
+   * - ``core_clk``
+     - TT
+     - 185.8
+     - -4.5
+     - -7.1 to +17.3
+   * - ``core_clk``
+     - FF
+     - 153.9
+     - -4.2
+     - -8.9 to +16.5
+   * - ``fabric_clk``
+     - SS
+     - 74.0
+     - -0.2
+     - -0.5 to +0.9
+   * - ``fabric_clk``
+     - TT
+     - 55.4
+     - -0.2
+     - -0.6 to +1.1
+   * - ``fabric_clk``
+     - FF
+     - 44.9
+     - -0.3
+     - -0.7 to +1.2
+
+Note that the ``core_clk`` reference lies 4 to 5 ps ahead of the registers' mean on the extracted wires, because ``make views`` chooses it before any SPEF is read. On stage eco the skew limit of the block's clock tree (30 ps between any two registers of a clock) holds at every corner.
 
 Port budgets
 ------------
 
-Input and output delays count from the mean clock arrival at the block's registers. Decode inputs have 350 ps, commit 390 ps, flush 470 ps and ``dsp_ready`` 350 ps of the cycle outside the block, and dispatch outputs and ``dec_ready`` take 435 ps inside it. The AHB-Lite ports have 1.0 ns on ``fabric_clk`` in both directions. Drivers are taken as BUFx4 LVT and loads as 4 fF (10 fF on AHB).
+Input and output delays count from the reference register of the port's clock, as given above. The budgets are the time outside the block (Goatfish-RNM specification, section Budgets). Every input is driven by a ``BUFx4_ASAP7_75t_L`` (LVT) in the constraints, and every output drives 4 fF, or 10 fF on the AHB-Lite outputs. The minimum delay of every port is 0 ps, against which hold is checked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget outside the block
+     - Load
+   * - decode inputs (``dec_*`` in)
+     - ``core_clk``
+     - 350 ps
+     -
+   * - ``dec_ready``
+     - ``core_clk``
+     - 435 ps
+     - 4 fF
+   * - dispatch outputs (``dsp_*`` out)
+     - ``core_clk``
+     - 435 ps
+     - 4 fF
+   * - ``dsp_ready``
+     - ``core_clk``
+     - 350 ps
+     -
+   * - commit (``cmt_*``)
+     - ``core_clk``
+     - 390 ps
+     -
+   * - flush (``flush_*``)
+     - ``core_clk``
+     - 470 ps
+     -
+   * - AHB-Lite inputs (``ahb_*`` in)
+     - ``fabric_clk``
+     - 1.0 ns
+     -
+   * - AHB-Lite outputs (``ahb_*`` out)
+     - ``fabric_clk``
+     - 1.0 ns
+     - 10 fF
+   * - ``scan_en``, ``scan_in[0:14]``
+     - ``core_clk``
+     - 350 ps (3.0 ns in shift)
+     -
+   * - ``scan_out[0:14]``
+     - ``core_clk``
+     - 435 ps (3.0 ns in shift)
+     - 4 fF
+   * - ``scan_in[15]``
+     - ``fabric_clk``
+     - 350 ps (3.0 ns in shift)
+     -
+   * - ``scan_out[15]``
+     - ``fabric_clk``
+     - 435 ps (3.0 ns in shift)
+     - 4 fF
+   * - ``core_rst_n``, ``fabric_rst_n``
+     - own clock
+     - 870 ps to the reset synchronizer, without clock latency
+     -
+
+The block is signed off with 26 ps of setup and 8 ps of hold uncertainty and 5% on-chip variation on cells and wires, and the SRAMs are derated by 10%. Add your own clock uncertainty at the top. Every input goes into a register and every output leaves one, except ``dsp_ready``, ``dsp_valid`` and the raw ``flush_valid`` into the ``dec_ready`` flop. ``dsp_valid`` is the AND of two flops.
+
+Resets
+------
+
+Each reset is active low, asserted asynchronously into a two-flop synchronizer on its own clock and released through it. Every other flop of the domain resets synchronously, so the domain's clock must run while its reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Minimum assertion
+     - Leaves reset
+   * - ``core_rst_n``
+     - ``core_clk``
+     - 4 cycles (3.48 ns)
+     - at the second rising edge of ``core_clk`` after ``core_rst_n`` rises, then about 35 cycles of free-list initialization with ``dec_ready`` low, until STATUS.ready rises
+   * - ``fabric_rst_n``
+     - ``fabric_clk``
+     - 4 cycles (10 ns)
+     - at the second rising edge of ``fabric_clk`` after ``fabric_rst_n`` rises, and the first transfer may start in the next cycle
+
+The minimum lengths are derived in the Goatfish-RNM specification (section AHB-Lite target and registers). Each reset can be asserted alone, at any time, for any length at or above its minimum (Goatfish-RNM interface, section Resets).
+
+.. list-table:: One reset asserted alone, as seen at the ports
+   :header-rows: 1
+
+   * - Reset
+     - Ports of its own domain
+     - Ports of the other domain
+   * - ``core_rst_n``
+     - From the first ``core_clk`` edge after it falls, ``dec_ready``, ``dsp_valid`` and ``dsp_const_valid`` are low. Decode, commit and flush must be idle from the assertion until ``dec_ready`` first rises, and inputs on them meanwhile are ignored. The SRAM contents are kept but never read before they are written.
+     - The AHB-Lite bus keeps working. Every transfer gets ERROR until the fabric side has seen the core ready, up to four ``fabric_clk`` cycles after STATUS.ready rises. A transfer that was waiting for the core ends with ERROR, and one that the core had already answered may end with OKAY, a read then returning the value from before the reset.
+   * - ``fabric_rst_n``
+     - From the first ``fabric_clk`` edge after it falls, ``ahb_hreadyout`` is 1, ``ahb_hresp`` is 0 and ``ahb_hrdata`` is 0, and every address phase is ignored.
+     - Decode, dispatch, commit, flush and ``dsp_const_*`` go on undisturbed. A write that has reached the core half is performed as issued, with its held address and data, or not at all.
+
+Both resets together leave the block as after power-up.
 
 Power
 -----
 
-The grid is M1 rails with straps on M7 over the whole block, and M5 and M6 straps over the SRAMs (11.6% of M7 tracks and 1.9% of M6 tracks in the fourth routed pass). The block's supply pins are its M7 straps (41 of VDD, 42 of VSS), and the chip grid must meet them there. The block's share of the 3% static drop is counted from those pins down: 2.77% on VDD and 2.13% on VSS in run ``signoff-second``, at 240 mW. That power, about 343 mA at 0.7 V, is 8.4 mA a VDD strap on average. Both figures rest on the SRAMs' typical-only views and the fixed SRAM powers of the limits, so they are estimates. The current of each strap was not extracted.
+The grid ties the cells' rails to M7 straps over the whole L, with M5 and M6 straps over the SRAMs. The M7 straps are the block's supply pins, and your grid must meet them there. The static drop of 3% per rail is counted from the M7 straps down to the cells, and the drop in your grid above them belongs to the chip (Goatfish-RNM specification, section Clocking, test and power). Sign-off's static IR analysis therefore holds every strap at the ideal supply.
+
+.. list-table:: Power on sign-off's workload at TT, functional mode (stage eco, signoff --only ir,power, make integration-figures)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - total power
+     - 240.5 mW
+   * - SRAMs
+     - 174.3 mW
+   * - clock network
+     - 9.6 mW
+   * - leakage
+     - 3.4 mW
+
+.. list-table:: Strap currents and the block's share of the static drop (stage eco, signoff --only ir,power, make integration-figures)
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - Current
+     - Largest strap
+     - Mean strap
+     - Drop from the straps
+     - Left of 3%
+   * - ``VDD``
+     - 41
+     - 343.6 mA
+     - 62.7 mA (x = 48.98 um)
+     - 8.38 mA
+     - 2.77% (19.4 mV)
+     - 0.23%
+   * - ``VSS``
+     - 42
+     - 343.6 mA
+     - 49.5 mA (x = 63.06 um)
+     - 8.18 mA
+     - 2.13% (14.9 mV)
+     - 0.87%
+
+A strap's current is the current that enters it from the stack below, summed over its length. The largest currents are on the straps over the two columns of free-list banks (``VDD`` at x = 48.98 and 60.24 um, ``VSS`` at x = 46.16, 51.79 and 63.06 um), and most straps over the logic carry 2 to 17 mA. ``figures.txt`` lists every strap with its position and current. Your grid must carry these currents to the straps within the chip's own drop budget.
 
 Hand-off views
 --------------
@@ -68,15 +370,140 @@ The abstract's ``SIZE`` is the 222.48 um box. The L itself is a polygon on the `
 
 The kit's extraction rules hold a single typical model, and neither they nor the design rule manual give RC corners. The three SPEF files therefore carry the same RC, and SS, TT and FF differ only in the cells. Add your own margin on the wires if your sign-off asks for maximum RC at SS and minimum RC at FF.
 
-The SDC files hold the constraints as the layout tool reads them after the clock tree, with every value written out and without the helper file that the sources use. Port delays count from the clock pin of one register near the mean clock arrival at all three corners (``-reference_pin``), so that the port budgets hold at every corner. Reading them therefore needs the block's netlist. The driving cells name no library.
+The SDC files hold the constraints as the layout tool reads them after the clock tree, with every value written out and without the helper file that the sources use. Port delays count from the clock pin of one register near the mean clock arrival at all three corners (``-reference_pin``), so that the port budgets hold at every corner. The section Clocks gives that register and its arrival. Reading them therefore needs the block's netlist. The driving cells name no library.
 
 Each Liberty view is written in a session with its corner alone, because with several corners loaded a fast view can take the slow clock-to-output and hide hold at the top, and from the functional SDC without ``set_driving_cell``, because the model would otherwise count the port driver into every arc. The setup and hold arcs include the block's on-chip variation derates but no clock uncertainty. The clock-to-output arcs carry neither, and their tables count the output pin's own wire, given as the pin's capacitance, plus your load. Give the instance the block's derates at the top (0.95 early and 1.05 late on cell delays), so that its outputs read as in the block's own timing, and your own clock uncertainty. The resets have a setup arc against their clock and no hold arc, where the block's SDC bounds them by ``set_max_delay`` without clock latency. ``scan_en`` has no arc, as both modes hold it constant. The SRAM timing rests on the kit's typical-only models with a 10% derate, so every arc that depends on the SRAMs is an estimate.
 
 ``make check-views`` times every port of the routed block at each corner alone with its SPEF and compares the views with it, and compares the abstract with the routed DEF (run ``views-compare``).
 
-The Liberty format holds one mode, so the timing views give the functional mode. Shift runs both clocks at 10 ns with 3.0 ns of input and output delay on the scan ports (specification, Budgets). It needs no view of its own, because the scan flops' checks on D and SI do not depend on ``scan_en``. A model written once from the shift SDC at SS came within 0.42 ps of the functional view on every port. Time shift at the top with the functional views under your shift constraints, and the block side with ``goatfish_rnm_shift.sdc``.
+The Liberty format holds one mode, so the timing views give the functional mode. Shift needs no view of its own, because the scan flops' checks on D and SI do not depend on ``scan_en``. A model written once from the shift SDC at SS came within 0.42 ps of the functional view on every port. Time shift at the top with the functional views under your shift constraints, and the block side with ``goatfish_rnm_shift.sdc``.
 
 Scan
 ----
 
-Full scan in 16 chains. Chain 15 holds the ``fabric_clk`` flops and chains 0 to 14 the ``core_clk`` flops. ``scan_en`` is also the test enable of every clock gate. In the fourth routed pass the core chains hold 998 or 999 flops and the fabric chain 84, and every chain shifts through the ECO's netlist in the scan shift check (``make check-scan``).
+The block has full scan in 16 chains of SDFH flops. Chain 15 holds the ``fabric_clk`` flops and chains 0 to 14 the ``core_clk`` flops, so no chain mixes the clocks. Only the four flops of the two reset synchronizers are left out. The chains are stitched by location: the ``core_clk`` flops are taken in a serpentine of horizontal bands, which is cut into 15 equal chains. No chain ends on a synchronizer stage. ``scan_en`` is also the test enable of every clock gate, and must be 0 in functional operation.
+
+Each flop feeds the next one from its inverted output, so a chain shifts out the complement of what went in when it holds an odd number of inversions. On this layout only chain 0 does.
+
+.. list-table:: Scan chains (stage eco, make integration-figures)
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - ``scan_out`` inverted
+     - First flop (after ``scan_in``)
+     - Last flop (before ``scan_out``)
+   * - 0
+     - ``core_clk``
+     - 999
+     - yes
+     - ``u_dispatch_buffer.entry[1][0][83]``
+     - ``u_dispatch_buffer.entry[1][3][102]``
+   * - 1
+     - ``core_clk``
+     - 998
+     - no
+     - ``u_dispatch_buffer.entry[0][3][86]``
+     - ``u_stage_i.i_imm[184]``
+   * - 2
+     - ``core_clk``
+     - 998
+     - no
+     - ``u_stage_i.i_imm[183]``
+     - ``u_history.staging[41]``
+   * - 3
+     - ``core_clk``
+     - 998
+     - no
+     - ``u_stage_i.i_const_hit[85]``
+     - ``u_free_list.g_bank[3].u_bank.buffer[1][0]``
+   * - 4
+     - ``core_clk``
+     - 998
+     - no
+     - ``u_free_list.g_bank[3].u_bank.buffer[0][0]``
+     - ``u_checkpoints.entry_count[4]``
+   * - 5
+     - ``core_clk``
+     - 998
+     - no
+     - ``u_free_list.alloc_count[7]``
+     - ``u_checkpoints.ckpt_mask[16][6]``
+   * - 6
+     - ``core_clk``
+     - 998
+     - no
+     - ``u_checkpoints.ckpt_mask[10][3]``
+     - ``u_decode_buffer.entry[0][2][60]``
+   * - 7
+     - ``core_clk``
+     - 998
+     - no
+     - ``u_decode_buffer.entry[0][2][63]``
+     - ``u_stage_f.f_src_select[1022]``
+   * - 8
+     - ``core_clk``
+     - 998
+     - no
+     - ``u_stage_f.f_src_select[1020]``
+     - ``u_checkpoints.ckpt_mask[92][0]``
+   * - 9
+     - ``core_clk``
+     - 998
+     - no
+     - ``u_checkpoints.ckpt_count[92][0]``
+     - ``u_history.staging[28]``
+   * - 10
+     - ``core_clk``
+     - 998
+     - no
+     - ``u_decode_buffer.entry[1][5][63]``
+     - ``u_stage_f.f_src_select[1279]``
+   * - 11
+     - ``core_clk``
+     - 998
+     - no
+     - ``u_stage_f.f_src_select[922]``
+     - ``u_checkpoints.ckpt_mask[127][0]``
+   * - 12
+     - ``core_clk``
+     - 998
+     - no
+     - ``u_checkpoints.ckpt_mask[126][2]``
+     - ``u_stage_f.f_dst_select[27]``
+   * - 13
+     - ``core_clk``
+     - 998
+     - no
+     - ``u_stage_f.f_dst_select[26]``
+     - ``u_stage_f.f_src_select[770]``
+   * - 14
+     - ``core_clk``
+     - 998
+     - no
+     - ``u_stage_f.f_src_select[803]``
+     - ``u_checkpoints.staging[193]``
+   * - 15
+     - ``fabric_clk``
+     - 84
+     - no
+     - ``u_ahb_fabric.hreadyout_q``
+     - ``u_ahb_fabric.address_q[2]``
+
+The flop names are the register bits of the RTL. The instances in the netlist carry a suffix of the synthesis (``$_DFFE_PP_``, ``$_DFF_P_``, ``$_SDFF_PP0_``), which ``figures.txt`` keeps.
+
+On stage eco, ``make check-scan`` shifted a random pattern through every chain of the netlist without a mismatch.
+
+Shift is timed in its own mode (``goatfish_rnm_shift.sdc``), with ``scan_en`` held at 1, both clocks at 10 ns (100 MHz) and 3.0 ns of input and output delay on every port, the scan ports included. The crossings between the clocks keep their 870 ps bound in shift.
+
+Estimates
+---------
+
+The SRAMs' Liberty views are typical only (0.7 V, 25 C) and serve every corner. These figures rest on them and are estimates:
+
+* the power, of which the SRAMs are 174.3 mW of 240.5 mW, every strap current and the static drop,
+* the clock arrival at the SRAM clock pins, whose load is the typical pin capacitance,
+* every timing arc of the views that passes through an SRAM, which the constraints derate by 10%.
+
+The outline, the pins, the insertion delay at the registers and the scan chains do not depend on them.
