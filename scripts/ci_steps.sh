@@ -71,6 +71,11 @@ step scan_check make check-scan NETLIST=build/eco/goatfish_rnm.v
 step xprop_check make check-xprop NETLIST=build/eco/goatfish_rnm.v
 step sim_checks_bad make check-scan-bad check-xprop-bad
 
+# hand-off views of the routed block, compared with its own timing and layout, and the bad copy
+step views make views
+step views_check make check-views
+step views_bad make check-views-bad
+
 # equivalence of the last netlist of the flow to the RTL, and the check's bad input
 step equiv make equiv NETLIST=build/eco/goatfish_rnm.v
 step equiv_bad make equiv-bad
