@@ -204,6 +204,8 @@ PNR_DIR += $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/eco $(BUILD)/view
 # checksum of each input, rewritten only when it differs
 hashed = $(patsubst %,$(BUILD)/hash/%.sha256,$(1))
 
+# Kept after the build: a missing checksum would be written anew and make its stage run again.
+.PRECIOUS: $(BUILD)/hash/%.sha256
 $(BUILD)/hash/%.sha256: %
 	@mkdir -p $(@D)
 	@sha256sum $< > $@.new
