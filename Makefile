@@ -182,6 +182,10 @@ export CLOCK_MAX_SKEW := 30
 # 10 ps, one scan input missed by 1 ps at FF after detailed routing in the first whole sign-off.
 export HOLD_MARGIN := 15
 
+# Setup slack that the ECO aims for on the failing paths (ps), for the wires of the nets that it
+# changes, which are timed on global routes until they are routed again.
+export ECO_SETUP_MARGIN := 20
+
 CTS_DB := $(BUILD)/cts/$(TOP).odb
 ROUTE_DB := $(BUILD)/route/$(TOP).odb
 ROUTED_DEF := $(BUILD)/route/routed.def

@@ -104,13 +104,35 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $leaves] ungated leaf buffers on core_clk"
 
 # Hang each SRAM on the net that feeds the nearest leaf buffer, through a buffer of the same size at its
-# clock pin, so that the SRAM is clocked at the registers' level of the tree.
+# clock pin, so that the SRAM is clocked at the registers' level of the tree. Each such net takes two
+# SRAMs at most, and its driver is sized again below. With no such limit, up to five SRAM buffers and
+# their wires loaded one net, the registers under it came 34 ps later, and the skew between registers
+# grew from 15.6 ps as built to 40.0 ps (43.6 ps once routed). Buffers beside the leaf instead of at
+# the pins kept the skew but clocked the SRAMs up to 72 ps late and took 1,840 more hold buffers.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# mean arrival at the loads of a net that are not SRAM clock buffers, at the slow corner
+proc load_arrival {net} {
+    set arrivals {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [string match sram_clock* [[$iterm getInst] getName]]} {
+            continue
+        }
+        lappend arrivals [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
+    }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
 set macro_pins [dict create]
 foreach item $sram_clocks {
     lassign $item inst iterm
     dict lappend macro_pins $inst $iterm
 }
 set sram_buffers 0
+set srams_per_net 2
+set tapped [dict create]
+set taps [dict create]
 dict for {inst iterms} $macro_pins {
     set pin_box [[lindex $iterms 0] getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -118,6 +140,10 @@ dict for {inst iterms} $macro_pins {
     set best ""
     set best_distance 1e18
     foreach leaf $leaves {
+        if {[dict exists $taps [[lindex $leaf 1] getName]] &&
+            [dict get $taps [[lindex $leaf 1] getName]] >= $srams_per_net} {
+            continue
+        }
         lassign [[lindex $leaf 0] getLocation] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$distance < $best_distance} {
@@ -126,9 +152,13 @@ dict for {inst iterms} $macro_pins {
         }
     }
     if {$best eq ""} {
-        error "cts: no leaf buffer for [$inst getName]"
+        error "cts: no free leaf buffer for [$inst getName]"
     }
     lassign $best leaf input
+    if {![dict exists $tapped [$input getName]]} {
+        dict set tapped [$input getName] [load_arrival $input]
+    }
+    dict incr taps [$input getName]
     set pins {}
     foreach iterm $iterms {
         $iterm connect $input
@@ -138,8 +168,37 @@ dict for {inst iterms} $macro_pins {
     insert_buffer -buffer_cell $master -load_pins $pins -buffer_name sram_clock -net_name sram_clock \
         -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
     incr sram_buffers
-    puts [format "cts: %s hung on %s through a %s, leaf %.1f um away" [$inst getName] [$input getName] $master \
-        [expr {$best_distance / double($dbu)}]]
+    puts [format "cts: %s hung on %s through a %s, leaf %.1f um away" [$inst getName] [$input getName] \
+        $master [expr {$best_distance / double($dbu)}]]
+}
+
+# Size the driver of each tapped net again, among the tree's buffers, so that its other loads keep the
+# arrival that they had before the SRAM buffer was added.
+estimate_parasitics -placement
+dict for {name before} $tapped {
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    set original [[$driver getMaster] getName]
+    set after [load_arrival $net]
+    set best_master $original
+    set best_error [expr {abs($after - $before)}]
+    foreach master {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} {
+        replace_cell [$driver getName] $master
+        estimate_parasitics -placement
+        set error [expr {abs([load_arrival $net] - $before)}]
+        if {$error < $best_error - 0.1} {
+            set best_master $master
+            set best_error $error
+        }
+    }
+    replace_cell [$driver getName] $best_master
+    estimate_parasitics -placement
+    puts [format "cts: %s: arrival at its loads %.1f ps before the SRAM buffer, %.1f after, %.1f with its driver a %s" \
+        $name $before $after [load_arrival $net] $best_master]
 }
 puts "cts: $sram_buffers SRAMs hung on the register tree"
 

@@ -54,12 +54,16 @@ foreach net [$block getNets] {
     }
 }
 
-# Repair slew, load and hold on the extracted wires. Setup is left alone: the routed passes meet it
-# at sign-off, and a setup repair here resized about 2,100 cells, whose wires the router could not
-# close again (171 markers in the ECO of the second pass).
+# Repair slew, load, setup and hold on the extracted wires. A full setup repair here once resized about
+# 2,100 cells, whose wires the router could not close again (171 markers in the ECO of the second
+# pass), so setup is repaired a few cells at a time on the failing paths alone, with no cell moved and
+# the clock tree left as built. It is needed since the SRAMs hang on the tree two to a net: the
+# routed database then missed setup by 21.8 ps on eight ends from the map table to the dispatch
+# buffer, 190 to 230 um apart, which slew repair alone left at -21.1 ps.
 set hold_margin $::env(HOLD_MARGIN)
 global_route -start_incremental
 repair_design -slew_margin 20
+repair_timing -setup -few_cells -skip_cell_moves -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $hold_margin
 
 # Give every end that still misses hold a buffer in front of it, which repair_timing can leave behind.
