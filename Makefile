@@ -231,7 +231,7 @@ $(CTS_DB): $(call hashed,$(PLACE_DB) $(SDC_FILE) flow/setup.tcl flow/cts.tcl)
 	$(PNR) flow/cts.tcl 2>&1 | tee $(@D)/cts.log
 
 # global route, repair on its wires, antennas and fill
-$(ROUTE_DB): $(call hashed,$(CTS_DB) $(SDC_FILE) flow/setup.tcl flow/route.tcl)
+$(ROUTE_DB): $(call hashed,$(CTS_DB) $(SDC_FILE) flow/setup.tcl flow/ports.tcl flow/route.tcl)
 	mkdir -p $(@D)
 	$(PNR) flow/route.tcl 2>&1 | tee $(@D)/route.log
 
@@ -245,7 +245,7 @@ $(FINAL_DB): $(call hashed,$(ROUTED_DEF) $(SDC_FILE) flow/setup.tcl flow/finish.
 	ROUTE_DIR=$(BUILD)/route STAGE=final $(PNR) flow/finish.tcl 2>&1 | tee $(@D)/finish.log
 
 # The ECO repairs what the routed database still misses and routes only the nets that it touched.
-$(ECO_ROUTE_DB): $(call hashed,$(FINAL_DB) $(SDC_FILE) flow/setup.tcl flow/eco.tcl)
+$(ECO_ROUTE_DB): $(call hashed,$(FINAL_DB) $(SDC_FILE) flow/setup.tcl flow/ports.tcl flow/eco.tcl)
 	mkdir -p $(@D)
 	$(PNR) flow/eco.tcl 2>&1 | tee $(@D)/eco.log
 

@@ -3,6 +3,7 @@
 set corners {SS FF}
 set design_input $::env(BUILD_DIR)/final/$::env(TOP).odb
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] ports.tcl]
 
 set block [ord::get_db_block]
 set reports $build_dir/eco
@@ -61,6 +62,7 @@ foreach net [$block getNets] {
 # routed database then missed setup by 21.8 ps on eight ends from the map table to the dispatch
 # buffer, 190 to 230 um apart, which slew repair alone left at -21.1 ps.
 set hold_margin $::env(HOLD_MARGIN)
+keep_port_buffers
 global_route -start_incremental
 repair_design -slew_margin 20
 repair_timing -setup -few_cells -skip_cell_moves -setup_margin $::env(ECO_SETUP_MARGIN)
@@ -83,6 +85,7 @@ foreach pin $hold_ends {
     incr index
 }
 puts "eco: $index hold buffers put in by hand"
+check_port_buffers "repaired"
 
 # Legalize only the new and changed cells: lock the others where they stand.
 set locked {}

@@ -3,6 +3,7 @@
 set corners {SS FF}
 set design_input $::env(BUILD_DIR)/cts/$::env(TOP).odb
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] ports.tcl]
 
 set block [ord::get_db_block]
 set reports $build_dir/route
@@ -42,6 +43,7 @@ report_stage "global route"
 
 # repair on the global routes, then route the changed nets again
 set hold_margin $::env(HOLD_MARGIN)
+keep_port_buffers
 global_route -start_incremental
 repair_design
 
@@ -54,6 +56,7 @@ repair_timing -hold -hold_margin $hold_margin
 # first whole sign-off found 71 pins over 320 ps, most behind hold buffers.
 repair_design -slew_margin 20
 detailed_placement
+check_port_buffers "repaired on global routes"
 global_route -end_incremental
 estimate_parasitics -global_routing
 check_placement -verbose
