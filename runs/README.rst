@@ -114,6 +114,42 @@ Each run that decided something has a record in this folder. Figures are at SS u
      - -
      - 0 off the notch edges; V1.S.3 127 in 106 windows
      - 16,399 + 7,960
+   * - ``drc-v1`` (V1.S.3)
+     - fdb4d0a
+     - ECO, GDS and ``signoff run --only drc``
+     - -
+     - -
+     - -
+     - -
+     - V1.S.3 127 in 106 windows before, 0 after (and 0 in four other draws of windows); grid end cuts with another V1 within 30 nm over the whole die 2,886 before, 0 after
+     - -
+   * - ``route-notch``
+     - e3a2311
+     - detailed route
+     - -
+     - -
+     - -
+     - -
+     - router markers on the notch edges 1,712 before, 0 after; no wire in the notch
+     - -
+   * - ``place-path``
+     - fdb4d0a
+     - detailed placement
+     - -41.9
+     - -0.23
+     - -
+     - -
+     - -
+     - -
+   * - ``clock-skew``
+     - 5cf1b2c
+     - ECO, routed again
+     - +15.0 (flow)
+     - 0
+     - +15.2 (FF, flow)
+     - -
+     - 0 router markers; core_clk skew 43.6 ps before, 26.5 ps after (own check)
+     - 14,981 + 7,960 placed
    * - ``views-compare``
      - 4299963
      - hand-off views of the ECO of the fourth pass, compared with the block

@@ -113,5 +113,19 @@ extraction, and ``make check-clock`` gives:
    check_clock: PASS: fabric_clk skew: 1.9 ps between registers, limit 30 ps
 
 The tree stage's 18.6 ps (late arrivals, estimated wires) became 26.5 ps on the routed wires, which
-leaves 3.5 ps to the limit. The release run repeats these figures from a clean checkout (run
-``signoff-fourth``).
+leaves 3.5 ps to the limit.
+
+The release run (``signoff-fourth``, commit 7594c33) adds dont-touch port nets to the route stage's
+repair, which changes the routed layout a little. Its ECO meets SS setup by 22.8 ps and FF hold by
+13.8 ps by the flow's extraction, and its clock check reads:
+
+.. code-block:: text
+
+   check_clock: core_clk insertion delay at SS: 225.0 to 253.2 ps, mean 234.7 ps
+   check_clock: PASS: core_clk skew: 28.1 ps between registers, limit 30 ps
+   check_clock: core_clk reaches 24 macro clock pins 15.6 to 49.0 ps from the registers' mean
+   check_clock: PASS: fabric_clk skew: 1.9 ps between registers, limit 30 ps
+
+The margin to the limit is 1.9 ps. The routed skew rests on the tree builder's estimate of the clock
+wires; a tree balanced on wires priced nearer their routed layers, or a skew bound below 30 ps in
+the tree stage, would leave more, and neither was tried.

@@ -29,7 +29,8 @@ late path.
 
 Both long nets are buffered and the slow cells sized by the clock tree stage's repair, which met
 setup at SS with 12.0 ps to spare in the same run, and routing kept it (+22.6 ps at SS after the
-ECO, run ``signoff-fourth``). The cause is the logic's reach across the quadrant, not a placement
+ECO). In the release run (``signoff-fourth``, same placement) the clock tree stage met setup with
+10.6 ps to spare and the ECO with 22.8 ps by the flow's extraction. The cause is the logic's reach across the quadrant, not a placement
 fault that a placement setting would remove, so no placement change was made. The flop that
 catches the error has 594 ps of slack towards the bus, so a later change could register the held
 check one cycle earlier near the map. That is an RTL change, which the freeze at ae0989e does not

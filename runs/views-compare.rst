@@ -1,6 +1,63 @@
 Hand-off views against the block
 ================================
 
+Release run
+-----------
+
+At commit 7594c33 the release run (``signoff-fourth``) built the views from a clean checkout with
+``make views`` on the ECO it had routed, and ``make check-views`` compared them with the block,
+with ``THREADS=4``, while sign-off ran beside them. Every one of the 15 checks passed. The tables
+are read as in the first comparison below.
+
+SS:
+
+========  ===  ====  ===========  ===========  =================  =================  =====
+Group     In   Out   Setup        Hold         Clock-out, late    Clock-out, early   Diff
+========  ===  ====  ===========  ===========  =================  =================  =====
+dec_*     855  1     211.2/211.2  167.0/167.0  467.3/466.8        405.9/406.1        3.05
+dsp_*     1    1156  97.3/97.3    138.5/138.5  536.3/536.1        285.3/285.3        0.96
+cmt_*     78   0     -45.0/-45.0  137.0/137.0  -                  -                  0.01
+flush_*   21   0     0.7/0.7      153.6/153.6  -                  -                  0.01
+ahb_*     52   34    255.6/255.6  6.5/6.5      281.0/280.8        179.8/180.0        0.36
+scan_*    17   16    31.9/31.9    173.2/173.2  514.9/514.3        156.7/156.9        0.52
+others    2    0     -33.5/-33.5  -            -                  -                  0.00
+========  ===  ====  ===========  ===========  =================  =================  =====
+
+TT:
+
+========  ===  ====  ===========  ===========  =================  =================  =====
+Group     In   Out   Setup        Hold         Clock-out, late    Clock-out, early   Diff
+========  ===  ====  ===========  ===========  =================  =================  =====
+dec_*     855  1     160.2/160.2  129.1/129.1  337.8/337.5        294.0/294.1        1.99
+dsp_*     1    1156  50.1/50.1    112.6/112.6  401.3/401.1        212.6/212.8        0.76
+cmt_*     78   0     -47.9/-47.9  114.5/114.5  -                  -                  0.01
+flush_*   21   0     -10.4/-10.4  121.8/121.8  -                  -                  0.01
+ahb_*     52   34    175.4/175.4  9.8/9.8      197.9/197.8        131.7/131.8        0.20
+scan_*    17   16    19.3/19.3    128.6/128.6  389.9/389.5        114.1/114.2        0.43
+others    2    0     -36.9/-36.9  -            -                  -                  0.00
+========  ===  ====  ===========  ===========  =================  =================  =====
+
+FF:
+
+========  ===  ====  ===========  ===========  =================  =================  =====
+Group     In   Out   Setup        Hold         Clock-out, late    Clock-out, early   Diff
+========  ===  ====  ===========  ===========  =================  =================  =====
+dec_*     855  1     137.4/137.2  106.4/106.4  262.7/262.5        229.1/229.3        1.97
+dsp_*     1    1156  23.9/23.9    98.4/98.4    329.3/329.2        171.1/171.1        0.57
+cmt_*     78   0     -45.9/-45.9  99.8/99.8    -                  -                  0.01
+flush_*   21   0     -13.5/-13.5  104.2/104.2  -                  -                  0.01
+ahb_*     52   34    130.9/130.9  14.2/14.2    150.5/150.5        103.8/103.9        0.15
+scan_*    17   16    17.6/17.6    105.6/105.6  321.5/321.2        89.8/90.0          0.28
+others    2    0     -31.3/-31.3  -            -                  -                  0.00
+========  ===  ====  ===========  ===========  =================  =================  =====
+
+The largest difference of a port, 3.05 ps at SS in the ``dec_*`` group, lies within the check's
+allowance of 5 ps pessimistic and 1 ps optimistic; which port it is was not read out. The rest of
+this record is the first comparison, on an earlier layout.
+
+First comparison
+----------------
+
 The views were built with ``make views`` from the ECO stage and compared once with ``make check-views``, at commit 4299963, with ``THREADS=4``. The stage's database, DEF and GDS were copied into the build folder from a finished build, whose finish log gives the figures of the ECO of the fourth routed pass (SS WNS +45.3 ps, hold +33.8 ps at SS and +15.2 ps at FF). Make was therefore given ``-o build/eco/goatfish_rnm.odb -o build/eco/goatfish_rnm.gds`` and rebuilt no stage. Both targets passed again at commit 6bc3c30, whose changes since are in comments and documents. Writing the views took about a minute, and each corner's block report about 5 s.
 
 For each corner, ``scripts/block_timing.tcl`` timed the routed database with that corner and its SPEF alone, with every input launched at zero delay on its own clock and no clock uncertainty, and ``scripts/compare_views.py`` compared all 2,233 ports with the corner's Liberty view. The tables give the worst of each group in ps as view / block, and the largest difference of any one port. Setup and hold are at the port, relative to the clock edge at the clock pin; clock-to-output is at the port's load (4 fF, 10 fF on AHB). The ``others`` group holds the two resets, timed against their clocks.
