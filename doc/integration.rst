@@ -3,14 +3,14 @@ Integration notes
 
 ``goatfish_rnm`` is a flat hardened block in the shape of an L, on ASAP7 cut to seven metal layers, and you place it in the core with decode's micro-op queue in its notch. These notes give what you need to place, connect, time, power and test it. The ports and their rules are in the Goatfish-RNM interface, and the floorplan and budgets in the Goatfish-RNM specification.
 
-The figures of the layout come from ``make integration-figures``, which writes ``build/integration/figures.txt`` from the signed-off stage (``SIGNOFF_STAGE``, by default ``eco``) and from a sign-off folder with the static IR output (``SIGNOFF_OUT``, by default the folder that ``make signoff`` writes). The figures given here were made on stage ``eco`` of a routed build that is not the release layout (DEF sha256 ``ef7774d4``), with the power and IR output of ``signoff run signoff/goatfish_rnm.toml --only ir,power`` on the same DEF. Every table that holds such a figure says so in its title. These figures will be refreshed from the release run. Figures without that mark are set by the constraints or the specification and do not change with the layout.
+The figures of the layout come from ``make integration-figures``, which writes ``build/integration/figures.txt`` from the signed-off stage (``SIGNOFF_STAGE``, by default ``eco``) and from a sign-off folder with the static IR output (``SIGNOFF_OUT``, by default the folder that ``make signoff`` writes). The figures given here were made on stage ``eco`` of the release run ``signoff-fourth`` (commit 7594c33, release 1.0), with the power and IR output of that run's ``signoff run``. Every table that holds such a figure says so in its title. Figures without that mark are set by the constraints or the specification and do not change with the layout.
 
 Outline and pins
 ----------------
 
 The block is a square box of 222.48 um with its north-east quarter removed (Goatfish-RNM specification, section Floorplan). The box and the quadrant are fixed, so a new netlist never moves the outline, the pins or the straps.
 
-.. list-table:: Corners of the L, in um from the block's origin (stage eco, make integration-figures)
+.. list-table:: Corners of the L, in um from the block's origin (stage eco of the release run, make integration-figures)
    :header-rows: 1
 
    * - Corner
@@ -35,9 +35,9 @@ The block is a square box of 222.48 um with its north-east quarter removed (Goat
      - 222.48
      - 0.00
 
-The notch is the square from (111.24, 111.24) to (222.48, 222.48). The L covers 37,123 um\ :sup:`2` of the 49,497 um\ :sup:`2` box. The die of the layout is the six-corner polygon itself, so no row, cell, strap or wire of the block lies in the notch, and the abstract obstructs M1 to M7 over the L only. The pin shapes on the two notch edges end at the edge and lie inside the L. You can therefore use every layer in the notch, keeping the usual spacing to those pins. The block has no shape on M8, M9, V7 or V8, so you can route over it on M8 and above.
+The notch is the square from (111.24, 111.24) to (222.48, 222.48). The L covers 37,123 um\ :sup:`2` of the 49,497 um\ :sup:`2` box. The die of the layout is the six-corner polygon itself, so no row, cell, strap or wire of the block lies in the notch, and the abstract obstructs M1 to M7 over the L only. The pin shapes on the two notch edges end at the edge and lie inside the L. You can therefore use every layer in the notch, keeping the usual spacing to those pins. The block has no shape on M8, M9, V7 or V8 in its routed DEF or GDS, so you can route over it on M8 and above, and its supply straps take 1.9% of the M6 tracks and 11.6% of the M7 tracks over the L, against limits of 12% and 20% (``make check-stack`` in the release run ``signoff-fourth``, commit 7594c33).
 
-.. list-table:: Signal pins by edge and layer (stage eco, make integration-figures)
+.. list-table:: Signal pins by edge and layer (stage eco of the release run, make integration-figures)
    :header-rows: 1
 
    * - Edge
@@ -70,7 +70,7 @@ Clocks
 
 The insertion delay of a clock pin below is its latency from the block's clock port, taken midway between the early and late arrival so that the block's derates drop out. Each corner was timed in a session with that corner's Liberty and SPEF alone.
 
-.. list-table:: Clock insertion delay at the registers in ps (stage eco, make integration-figures)
+.. list-table:: Clock insertion delay at the registers in ps (stage eco of the release run, make integration-figures)
    :header-rows: 1
 
    * - Clock
@@ -83,49 +83,49 @@ The insertion delay of a clock pin below is its latency from the block's clock p
    * - ``core_clk``
      - SS
      - 14,973
-     - 238.8
-     - 247.7
-     - 267.9
-     - 29.1
+     - 225.1
+     - 234.7
+     - 253.2
+     - 28.1
    * - ``core_clk``
      - TT
      - 14,973
-     - 178.7
-     - 190.3
-     - 203.2
-     - 24.5
+     - 167.3
+     - 176.1
+     - 190.4
+     - 23.1
    * - ``core_clk``
      - FF
      - 14,973
-     - 145.0
-     - 158.1
-     - 170.3
-     - 25.4
+     - 134.1
+     - 143.5
+     - 156.2
+     - 22.1
    * - ``fabric_clk``
      - SS
      - 86
-     - 73.6
-     - 74.2
-     - 75.0
-     - 1.4
+     - 72.3
+     - 73.1
+     - 74.1
+     - 1.9
    * - ``fabric_clk``
      - TT
      - 86
-     - 54.8
-     - 55.6
-     - 56.5
-     - 1.7
+     - 53.4
+     - 54.5
+     - 55.4
+     - 2.0
    * - ``fabric_clk``
      - FF
      - 86
-     - 44.3
-     - 45.2
-     - 46.2
-     - 1.9
+     - 42.8
+     - 44.0
+     - 45.0
+     - 2.2
 
-The 24 SRAMs are clocked by ``core_clk`` alone, each through a buffer fed from a leaf net of the register tree. Their clock pins are reached 1 to 53 ps after the registers' mean at SS.
+The 24 SRAMs are clocked by ``core_clk`` alone, each through a buffer at its clock pin, fed from the net that feeds the nearest leaf buffer of the register tree, two SRAMs to a net at most. Their clock pins are reached 15.6 to 49.0 ps after the registers' mean at SS.
 
-.. list-table:: Clock insertion delay of ``core_clk`` at the SRAM clock pins in ps (stage eco, make integration-figures)
+.. list-table:: Clock insertion delay of ``core_clk`` at the SRAM clock pins in ps (stage eco of the release run, make integration-figures)
    :header-rows: 1
 
    * - Corner
@@ -134,24 +134,24 @@ The 24 SRAMs are clocked by ``core_clk`` alone, each through a buffer fed from a
      - Max
      - Min and max less the registers' mean
    * - SS
-     - 249.1
-     - 275.7
-     - 300.7
-     - +1.4 to +53.0
+     - 250.3
+     - 262.5
+     - 283.7
+     - +15.6 to +49.0
    * - TT
-     - 193.1
-     - 208.6
-     - 224.1
-     - +2.8 to +33.8
+     - 186.8
+     - 196.6
+     - 209.5
+     - +10.7 to +33.3
    * - FF
-     - 161.2
-     - 170.9
-     - 181.8
-     - +3.1 to +23.7
+     - 150.7
+     - 159.9
+     - 171.5
+     - +7.2 to +28.1
 
-The port delays of the hand-off SDC count from the clock pin of one reference register of each clock (``-reference_pin``), which on stage eco is ``u_decode_buffer.entry[0][1][101]$_DFFE_PP_/CLK`` on ``core_clk`` and ``u_ahb_fabric.hrdata_q[10]$_SDFF_PP0_/CLK`` on ``fabric_clk``. The port budgets therefore assume no skew between the registers of your units at the other end of a port and this reference register. Any skew that your clock tree leaves between them comes out of the budget. The spread of the block's own registers around the reference is timed inside the block and is part of its views, so you do not budget it again. Balance your tree against the reference arrival below as the block's insertion delay.
+The port delays of the hand-off SDC count from the clock pin of one reference register of each clock (``-reference_pin``), which on stage eco of the release run is ``u_registers.value_low_q[167]$_SDFFE_PP0P_/CLK`` on ``core_clk`` and ``u_ahb_fabric.error_first_q$_DFF_P_/CLK`` on ``fabric_clk``. The port budgets therefore assume no skew between the registers of your units at the other end of a port and this reference register. Any skew that your clock tree leaves between them comes out of the budget. The spread of the block's own registers around the reference is timed inside the block and is part of its views, so you do not budget it again. Balance your tree against the reference arrival below as the block's insertion delay.
 
-.. list-table:: Reference registers of the port budgets in ps (stage eco, make integration-figures)
+.. list-table:: Reference registers of the port budgets in ps (stage eco of the release run, make integration-figures)
    :header-rows: 1
 
    * - Clock
@@ -161,36 +161,36 @@ The port delays of the hand-off SDC count from the clock pin of one reference re
      - Registers from the reference
    * - ``core_clk``
      - SS
-     - 242.7
-     - -5.0
-     - -4.0 to +25.2
+     - 237.3
+     - +2.6
+     - -12.2 to +15.9
    * - ``core_clk``
      - TT
-     - 185.8
-     - -4.5
-     - -7.1 to +17.3
+     - 177.9
+     - +1.8
+     - -10.7 to +12.5
    * - ``core_clk``
      - FF
-     - 153.9
-     - -4.2
-     - -8.9 to +16.5
+     - 144.4
+     - +1.0
+     - -10.3 to +11.7
    * - ``fabric_clk``
      - SS
-     - 74.0
-     - -0.2
-     - -0.5 to +0.9
+     - 72.6
+     - -0.5
+     - -0.3 to +1.5
    * - ``fabric_clk``
      - TT
-     - 55.4
-     - -0.2
-     - -0.6 to +1.1
+     - 54.0
+     - -0.5
+     - -0.5 to +1.5
    * - ``fabric_clk``
      - FF
-     - 44.9
-     - -0.3
-     - -0.7 to +1.2
+     - 43.5
+     - -0.5
+     - -0.7 to +1.5
 
-Note that the ``core_clk`` reference lies 4 to 5 ps ahead of the registers' mean on the extracted wires, because ``make views`` chooses it before any SPEF is read. On stage eco the skew limit of the block's clock tree (30 ps between any two registers of a clock) holds at every corner.
+Note that the ``core_clk`` reference lies 1 to 3 ps after the registers' mean on the extracted wires, because ``make views`` chooses it before any SPEF is read. On stage eco of the release run the skew limit of the block's clock tree (30 ps between any two registers of a clock) holds at every corner: 28.1 ps at SS, 23.1 ps at TT and 22.1 ps at FF for ``core_clk``.
 
 Port budgets
 ------------
@@ -302,21 +302,21 @@ Power
 
 The grid ties the cells' rails to M7 straps over the whole L, with M5 and M6 straps over the SRAMs. The M7 straps are the block's supply pins, and your grid must meet them there. The static drop of 3% per rail is counted from the M7 straps down to the cells, and the drop in your grid above them belongs to the chip (Goatfish-RNM specification, section Clocking, test and power). Sign-off's static IR analysis therefore holds every strap at the ideal supply.
 
-.. list-table:: Power on sign-off's workload at TT, functional mode (stage eco, signoff --only ir,power, make integration-figures)
+.. list-table:: Power on sign-off's workload at TT, functional mode (stage eco of the release run, its sign-off, make integration-figures)
    :header-rows: 1
 
    * - Figure
      - Value
    * - total power
-     - 240.5 mW
+     - 241.2 mW
    * - SRAMs
      - 174.3 mW
    * - clock network
-     - 9.6 mW
+     - 10.5 mW
    * - leakage
      - 3.4 mW
 
-.. list-table:: Strap currents and the block's share of the static drop (stage eco, signoff --only ir,power, make integration-figures)
+.. list-table:: Strap currents and the block's share of the static drop (stage eco of the release run, its sign-off, make integration-figures)
    :header-rows: 1
 
    * - Net
@@ -328,18 +328,18 @@ The grid ties the cells' rails to M7 straps over the whole L, with M5 and M6 str
      - Left of 3%
    * - ``VDD``
      - 41
-     - 343.6 mA
+     - 344.6 mA
      - 62.7 mA (x = 48.98 um)
-     - 8.38 mA
-     - 2.77% (19.4 mV)
-     - 0.23%
+     - 8.40 mA
+     - 1.84% (12.9 mV)
+     - 1.16%
    * - ``VSS``
      - 42
-     - 343.6 mA
+     - 344.6 mA
      - 49.5 mA (x = 63.06 um)
-     - 8.18 mA
-     - 2.13% (14.9 mV)
-     - 0.87%
+     - 8.20 mA
+     - 1.75% (12.2 mV)
+     - 1.25%
 
 A strap's current is the current that enters it from the stack below, summed over its length. The largest currents are on the straps over the two columns of free-list banks (``VDD`` at x = 48.98 and 60.24 um, ``VSS`` at x = 46.16, 51.79 and 63.06 um), and most straps over the logic carry 2 to 17 mA. ``figures.txt`` lists every strap with its position and current. Your grid must carry these currents to the straps within the chip's own drop budget.
 
@@ -385,7 +385,7 @@ The block has full scan in 16 chains of SDFH flops. Chain 15 holds the ``fabric_
 
 Each flop feeds the next one from its inverted output, so a chain shifts out the complement of what went in when it holds an odd number of inversions. On this layout only chain 0 does.
 
-.. list-table:: Scan chains (stage eco, make integration-figures)
+.. list-table:: Scan chains (stage eco of the release run, make integration-figures)
    :header-rows: 1
 
    * - Chain
@@ -493,7 +493,7 @@ Each flop feeds the next one from its inverted output, so a chain shifts out the
 
 The flop names are the register bits of the RTL. The instances in the netlist carry a suffix of the synthesis (``$_DFFE_PP_``, ``$_DFF_P_``, ``$_SDFF_PP0_``), which ``figures.txt`` keeps.
 
-On stage eco, ``make check-scan`` shifted a random pattern through every chain of the netlist without a mismatch.
+On stage eco of the release run, ``make check-scan`` shifted a random pattern through every chain of the netlist without a mismatch.
 
 Shift is timed in its own mode (``goatfish_rnm_shift.sdc``), with ``scan_en`` held at 1, both clocks at 10 ns (100 MHz) and 3.0 ns of input and output delay on every port, the scan ports included. The crossings between the clocks keep their 870 ps bound in shift.
 
@@ -502,7 +502,7 @@ Estimates
 
 The SRAMs' Liberty views are typical only (0.7 V, 25 C) and serve every corner. These figures rest on them and are estimates:
 
-* the power, of which the SRAMs are 174.3 mW of 240.5 mW, every strap current and the static drop,
+* the power, of which the SRAMs are 174.3 mW of 241.2 mW, every strap current and the static drop,
 * the clock arrival at the SRAM clock pins, whose load is the typical pin capacitance,
 * every timing arc of the views that passes through an SRAM, which the constraints derate by 10%.
 

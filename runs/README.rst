@@ -159,3 +159,12 @@ Each run that decided something has a record in this folder. Figures are at SS u
      - -
      - -
      - -
+   * - ``signoff-fourth`` (release 1.0)
+     - 7594c33
+     - clean checkout: GDS, ECO, own checks, whole sign-off, views
+     - +22.8 (flow), +44.7 (sign-off)
+     - 0
+     - +13.8 (FF, flow), +13.5 (sign-off)
+     - -
+     - 0 router markers; V1.S.3 0, no judged DRC marker; sign-off's routing check 204 faults along the notch edges
+     - 14,981 + 7,960 placed

@@ -71,3 +71,18 @@ The last is in the flow. ``make check-floorplan-routed`` now holds the routed la
 outline, the notch (no cell, row, wire or via in it), the pins on their edges, the layers and the
 strap shares, and its bad case fails on each. The ``route_notch`` row leaves ``signoff/pending``.
 The full run with the change is recorded in ``runs/signoff-fourth.rst``.
+
+Sign-off on the zero-spacing notch
+----------------------------------
+
+The whole sign-off of the release run (``signoff-fourth``, commit 7594c33) was the first to read a
+layout routed with the zero-spacing obstruction, and its routing check failed: 204 faults, every
+one within 0.2 um of a notch edge, between a wire, via or pin shape and the notch (Metal Spacing
+190 on M4 to M7, line-end spacing 6, cut spacing on V3 5, and one short on each of M4, M5 and V4,
+at the notch corner). Sign-off draws the notch with the layers' own spacing, which the router was
+told to ignore there; the 1,712 markers of the earlier drawing were the same spacing seen from the
+pin shapes, and that layout passed sign-off's routing check (``signoff-third``). No later
+drawing was tried in this run. A well-founded next step is an obstruction that keeps the layers'
+spacing along the notch edges and is cut back only around the notch-edge pin shapes, so that pin
+access alone is exempt; ``goatfish_rnm:routing`` stays in ``signoff/pending`` until a sign-off
+passes it.
