@@ -72,8 +72,8 @@ the checkpoint staging and the rename logic meet; detailed routing left no marke
 .. image:: images/congestion.png
    :alt: Global-route congestion over the clock tree stage of the release run
 
-Earlier in this session
------------------------
+An earlier release run
+---------------------
 
 A first release run, of commit 5cf1b2c, was stopped after its ``signoff run`` had failed the
 electrical check on one port, ``dec_imm[127]``, which met an XOR beside its port buffer; the
