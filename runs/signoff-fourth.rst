@@ -73,7 +73,7 @@ the checkpoint staging and the rename logic meet; detailed routing left no marke
    :alt: Global-route congestion over the clock tree stage of the release run
 
 An earlier release run
----------------------
+----------------------
 
 A first release run, of commit 5cf1b2c, was stopped after its ``signoff run`` had failed the
 electrical check on one port, ``dec_imm[127]``, which met an XOR beside its port buffer; the
