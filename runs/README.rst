@@ -159,6 +159,15 @@ Each run that decided something has a record in this folder. Figures are at SS u
      - -
      - -
      - -
+   * - ``signoff-fourth``, first release try (stopped; record ``signoff-fourth``, section An earlier release run)
+     - 5cf1b2c
+     - clean checkout: GDS, ECO, own checks, sign-off stopped after its electrical check failed
+     - +15.0 (flow), pass (sign-off slack check)
+     - 0
+     - +15.2 (FF, flow)
+     - -
+     - 0 router markers; sign-off electrical: ``dec_imm[127]`` meets logic beside its port buffer; drc, ir, routing not run to the end
+     - 14,981 + 7,960 placed
    * - ``signoff-fourth`` (release 1.0)
      - 7594c33
      - clean checkout: GDS, ECO, own checks, whole sign-off, views
