@@ -172,7 +172,7 @@ check-floorplan-bad:
 
 .PHONY: check-floorplan-routed check-floorplan-routed-bad check-outline-bad
 .PHONY: cts route eco gds views final check-stack check-slvt check-clock check-route check-route-notch check-route-bad check-stack-bad check-slvt-bad \
-        check-clock-bad
+        check-clock-bad check-ports-bad
 
 # Skew allowed between any two registers of a clock (ps), which keeps the port registers close to
 # the mean arrival that the port budgets count from. The clock tree and the clock check both use it.
@@ -454,6 +454,18 @@ check-route-bad:
 	mkdir -p $(BUILD)/check_bad
 	$(call expect_failures,route_bad,python3 scripts/check_route.py tests/cases/route_bad.log)
 	$(call expect_failures,route_notch_bad,python3 scripts/check_route.py --notch tests/cases/route_bad.log)
+
+# The port-buffer guard of flow/ports.tcl passes on the clock tree stage's database and stops once a
+# gate meets a port net beside its buffer, naming that port alone.
+check-ports-bad: $(CTS_DB)
+	mkdir -p $(BUILD)/check_bad
+	if $(PNR) tests/cases/ports_bad.tcl > $(BUILD)/check_bad/ports_bad.log 2>&1; then \
+	    cat $(BUILD)/check_bad/ports_bad.log; echo "ports_bad: the bad case passed"; exit 1; fi
+	grep "^ports: " $(BUILD)/check_bad/ports_bad.log
+	grep -q "^ports: before the fault: 0 ports meet logic" $(BUILD)/check_bad/ports_bad.log
+	grep -q "^ports: after the fault: 1 ports meet logic" $(BUILD)/check_bad/ports_bad.log
+	grep -q "ports: after the fault: dec_valid (ports_bad_nand NAND2xp5_ASAP7_75t_L)" $(BUILD)/check_bad/ports_bad.log
+	@echo "ports_bad: the guard stopped on the one broken port"
 
 check-clock-bad:
 	mkdir -p $(BUILD)/check_bad

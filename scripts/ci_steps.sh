@@ -59,6 +59,7 @@ step route_notch make check-route-notch
 step floorplan_routed make check-floorplan-routed
 step floorplan_routed_bad make check-floorplan-routed-bad
 step route_bad make check-route-bad
+step ports_bad make check-ports-bad
 
 # own measurements of the routed layout, and their bad inputs
 step stack_check make check-stack
