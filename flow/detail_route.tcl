@@ -13,24 +13,59 @@ read_def $folder/$design.def
 set_routing_layers -signal M2-M7 -clock M4-M7
 read_guides $folder/$design.guide
 
-# Draw the notch for the router as an obstruction with no spacing of its own, inside a die of the
-# L's bounding box. Taken from the L itself, the notch keeps the layers' spacing rules, so each
-# port shape that touches a notch edge counted as a short and a line-end fault against it (1,712
-# on the 856 notch-edge ports), which no wire mends. Without any obstruction the router wired
-# through the notch. The L is restored before the DEF is written.
+# The router takes the die as it is, the L, and counts its notch as a wide shape: every wire keeps
+# the layers' spacing from the notch edges, as sign-off's routing check does. A port of a block ends
+# on its edge, so each of the 856 ports on the notch edges touched that shape, and the router left a
+# short and a line-end marker on each (1,712), which no wire mends. For the router alone, the shape
+# of each notch-edge port is therefore cut back from the notch edge by the spacing that the router
+# keeps from a wide shape on M4 and M5 (0.072 um, the technology's spacing table for widths above
+# 0.025 um; a cut of 0.048 um left a spacing marker on each of the 856 ports). The full shapes are
+# put back before the DEF is written, so that every port ends on its edge, and the wires that the
+# router joined to the short shape lie inside the full one.
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-set outline [$block getDieAreaPolygon]
-set box [$block getDieArea]
-set quadrant [expr {[$box xMax] / 2}]
-$block setDieArea [odb::new_Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-set notch {}
-foreach name {M1 M2 M3 M4 M5 M6 M7} {
-    set obstruction [odb::dbObstruction_create $block [$tech findLayer $name] $quadrant $quadrant \
-        [$box xMax] [$box yMax]]
-    $obstruction setMinSpacing 0
-    lappend notch $obstruction
+set quadrant [expr {[[$block getDieArea] xMax] / 2}]
+set cut_back [expr {round(0.072 * [$block getDbUnitsPerMicron])}]
+set notch_pins {}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        set shapes {}
+        set on_notch 0
+        foreach shape [$bpin getBoxes] {
+            set rect [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            lappend shapes [list [$shape getTechLayer] {*}$rect]
+            lassign $rect x0 y0 x1 y1
+            if {($x1 == $quadrant && $y0 >= $quadrant) || ($y1 == $quadrant && $x0 >= $quadrant)} {
+                set on_notch 1
+            }
+        }
+        if {$on_notch} {
+            lappend notch_pins [list $bterm [$bpin getPlacementStatus] $shapes]
+        }
+    }
 }
+proc draw_pin {bterm status shapes cut} {
+    foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    foreach shape $shapes {
+        lassign $shape layer x0 y0 x1 y1
+        if {$x1 == $::quadrant && $y0 >= $::quadrant} {
+            set x1 [expr {$x1 - $cut}]
+        } elseif {$y1 == $::quadrant && $x0 >= $::quadrant} {
+            set y1 [expr {$y1 - $cut}]
+        }
+        if {$x1 <= $x0 || $y1 <= $y0} {
+            error "detail_route: port [$bterm getName] is no longer than the cut-back of $cut"
+        }
+        odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
+    }
+    $bpin setPlacementStatus $status
+}
+foreach pin $notch_pins {
+    draw_pin {*}$pin $cut_back
+}
+puts "detail_route: [llength $notch_pins] notch-edge ports cut back by $cut_back nm for the router"
 
 # route, and keep the markers that are left
 set start [clock seconds]
@@ -62,11 +97,10 @@ if {[dict size $marked] > 0} {
     puts "detail_route: [expr {[clock seconds] - $start}] s"
 }
 
-# restore the L
-foreach obstruction $notch {
-    odb::dbObstruction_destroy $obstruction
+# every notch-edge port back to its full shape, ending on its edge
+foreach pin $notch_pins {
+    draw_pin {*}$pin 0
 }
-$block setDieArea $outline
 
 write_def $folder/routed.def
 puts "detail_route: wrote $folder/routed.def"
