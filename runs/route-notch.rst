@@ -86,3 +86,43 @@ drawing was tried in this run. A well-founded next step is an obstruction that k
 spacing along the notch edges and is cut back only around the notch-edge pin shapes, so that pin
 access alone is exempt; ``goatfish_rnm:routing`` stays in ``signoff/pending`` until a sign-off
 passes it.
+
+Cut-back port shapes on the L (commit 35a87c4)
+----------------------------------------------
+
+The detailed router now routes in the L itself, so that it keeps from the notch exactly the spacing
+that sign-off's routing check keeps, and only the shapes of the 856 notch-edge ports are drawn
+differently for it: each is cut back from the notch edge by 72 nm and drawn whole again before the
+routed DEF is written. The router holds a wide shape, which the notch is, to the spacing table's
+0.072 um on M4 and M5. Two trials on the global routes of the release run's flow (commit 87c09eb),
+in runs of their own outside the flow, 7 threads each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut-back
+     - Router markers
+     - Router time
+   * - 48 nm
+     - 856, one Metal Spacing marker between each notch-edge port and the notch
+     - 375 s
+   * - 72 nm
+     - 0
+     - 199 s
+
+With 72 nm in the flow (``make eco``, 8 threads, 13 minutes from the clock tree stage's database):
+
+- The router leaves 0 markers in the route stage and in the ECO's route (own ``check-route`` and
+  ``check-route-notch``); 0 of 123,715 signal nets without wire.
+- The PINS section of the routed DEF is identical to that of the global route's DEF, and
+  ``check-floorplan-routed`` passes its six rules: nothing in the notch (0 cells, rows, wires,
+  special wires, pins), 488 ports on the north-facing and 368 on the west-facing notch edge.
+- ``signoff run --only routing`` on the ECO stage (881 s): inside, opens (0 of 124,244 nets),
+  rules (0 violations), shorts (0), top layer and top supply layer all pass. Its only failing item
+  was the pending row ``goatfish_rnm:routing``, under which nothing failed any more; the row is
+  removed from ``signoff/pending``.
+- Timing by the flow's extraction after the ECO: setup +4.1 ps at SS, hold +13.4 ps at FF; clock
+  skew of core_clk 27.4 ps by the own check (limit 30).
+
+The whole sign-off of this flow is recorded in ``runs/signoff-fifth.rst``.
+
