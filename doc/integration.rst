@@ -3,7 +3,7 @@ Integration notes
 
 ``goatfish_rnm`` is a flat hardened block in the shape of an L, on ASAP7 cut to seven metal layers, and you place it in the core with decode's micro-op queue in its notch. These notes give what you need to place, connect, time, power and test it. The ports and their rules are in the Goatfish-RNM interface, and the floorplan and budgets in the Goatfish-RNM specification.
 
-The figures of the layout come from ``make integration-figures``, which writes ``build/integration/figures.txt`` from the signed-off stage (``SIGNOFF_STAGE``, by default ``eco``) and from a sign-off folder with the static IR output (``SIGNOFF_OUT``, by default the folder that ``make signoff`` writes). The figures given here were made on stage ``eco`` of the release run ``signoff-fourth`` (commit 7594c33, release 1.0), with the power and IR output of that run's ``signoff run``. Every table that holds such a figure says so in its title. Figures without that mark are set by the constraints or the specification and do not change with the layout.
+The figures of the layout come from ``make integration-figures``, which writes ``build/integration/figures.txt`` from the signed-off stage (``SIGNOFF_STAGE``, by default ``eco``) and from a sign-off folder with the static IR output (``SIGNOFF_OUT``, by default the folder that ``make signoff`` writes). The figures given here were made on stage ``eco`` of the release run ``signoff-fifth`` (commit 934bb88, release 1.1), with the power and IR output of that run's ``signoff run``. Every table that holds such a figure says so in its title. Figures without that mark are set by the constraints or the specification and do not change with the layout.
 
 Outline and pins
 ----------------
@@ -35,7 +35,7 @@ The block is a square box of 222.48 um with its north-east quarter removed (Goat
      - 222.48
      - 0.00
 
-The notch is the square from (111.24, 111.24) to (222.48, 222.48). The L covers 37,123 um\ :sup:`2` of the 49,497 um\ :sup:`2` box. The die of the layout is the six-corner polygon itself, so no row, cell, strap or wire of the block lies in the notch, and the abstract obstructs M1 to M7 over the L only. The pin shapes on the two notch edges end at the edge and lie inside the L. You can therefore use every layer in the notch, keeping the usual spacing to those pins. The block has no shape on M8, M9, V7 or V8 in its routed DEF or GDS, so you can route over it on M8 and above, and its supply straps take 1.9% of the M6 tracks and 11.6% of the M7 tracks over the L, against limits of 12% and 20% (``make check-stack`` in the release run ``signoff-fourth``, commit 7594c33).
+The notch is the square from (111.24, 111.24) to (222.48, 222.48). The L covers 37,123 um\ :sup:`2` of the 49,497 um\ :sup:`2` box. The die of the layout is the six-corner polygon itself, so no row, cell, strap or wire of the block lies in the notch, and the abstract obstructs M1 to M7 over the L only. The pin shapes on the two notch edges end at the edge and lie inside the L. You can therefore use every layer in the notch, keeping the usual spacing to those pins. The block has no shape on M8, M9, V7 or V8 in its routed DEF or GDS, so you can route over it on M8 and above, and its supply straps take 1.9% of the M6 tracks and 11.6% of the M7 tracks over the L, against limits of 12% and 20% (``make check-stack`` in the release run ``signoff-fifth``, commit 934bb88).
 
 .. list-table:: Signal pins by edge and layer (stage eco of the release run, make integration-figures)
    :header-rows: 1
@@ -83,47 +83,47 @@ The insertion delay of a clock pin below is its latency from the block's clock p
    * - ``core_clk``
      - SS
      - 14,973
-     - 225.1
-     - 234.7
-     - 253.2
-     - 28.1
+     - 228.4
+     - 237.6
+     - 255.7
+     - 27.4
    * - ``core_clk``
      - TT
      - 14,973
-     - 167.3
-     - 176.1
-     - 190.4
-     - 23.1
+     - 170.1
+     - 178.6
+     - 192.5
+     - 22.4
    * - ``core_clk``
      - FF
      - 14,973
-     - 134.1
-     - 143.5
-     - 156.2
-     - 22.1
+     - 136.7
+     - 145.8
+     - 157.4
+     - 20.8
    * - ``fabric_clk``
      - SS
      - 86
-     - 72.3
-     - 73.1
-     - 74.1
+     - 72.0
+     - 72.8
+     - 73.9
      - 1.9
    * - ``fabric_clk``
      - TT
      - 86
-     - 53.4
-     - 54.5
-     - 55.4
-     - 2.0
+     - 53.2
+     - 54.3
+     - 55.3
+     - 2.1
    * - ``fabric_clk``
      - FF
      - 86
-     - 42.8
-     - 44.0
-     - 45.0
+     - 42.6
+     - 43.9
+     - 44.8
      - 2.2
 
-The 24 SRAMs are clocked by ``core_clk`` alone, each through a buffer at its clock pin, fed from the net that feeds the nearest leaf buffer of the register tree, two SRAMs to a net at most. Their clock pins are reached 15.6 to 49.0 ps after the registers' mean at SS.
+The 24 SRAMs are clocked by ``core_clk`` alone, each through a buffer at its clock pin, fed from the net that feeds the nearest leaf buffer of the register tree, two SRAMs to a net at most. Their clock pins are reached 15.5 to 49.0 ps after the registers' mean at SS.
 
 .. list-table:: Clock insertion delay of ``core_clk`` at the SRAM clock pins in ps (stage eco of the release run, make integration-figures)
    :header-rows: 1
@@ -134,20 +134,20 @@ The 24 SRAMs are clocked by ``core_clk`` alone, each through a buffer at its clo
      - Max
      - Min and max less the registers' mean
    * - SS
-     - 250.3
-     - 262.5
-     - 283.7
-     - +15.6 to +49.0
+     - 253.1
+     - 265.1
+     - 286.6
+     - +15.5 to +49.0
    * - TT
-     - 186.8
-     - 196.6
-     - 209.5
-     - +10.7 to +33.3
+     - 188.1
+     - 198.9
+     - 212.7
+     - +9.5 to +34.0
    * - FF
-     - 150.7
-     - 159.9
-     - 171.5
-     - +7.2 to +28.1
+     - 151.9
+     - 162.0
+     - 174.0
+     - +6.1 to +28.2
 
 The port delays of the hand-off SDC count from the clock pin of one reference register of each clock (``-reference_pin``), which on stage eco of the release run is ``u_registers.value_low_q[167]$_SDFFE_PP0P_/CLK`` on ``core_clk`` and ``u_ahb_fabric.error_first_q$_DFF_P_/CLK`` on ``fabric_clk``. The port budgets therefore assume no skew between the registers of your units at the other end of a port and this reference register. Any skew that your clock tree leaves between them comes out of the budget. The spread of the block's own registers around the reference is timed inside the block and is part of its views, so you do not budget it again. Balance your tree against the reference arrival below as the block's insertion delay.
 
@@ -161,36 +161,36 @@ The port delays of the hand-off SDC count from the clock pin of one reference re
      - Registers from the reference
    * - ``core_clk``
      - SS
-     - 237.3
-     - +2.6
-     - -12.2 to +15.9
+     - 240.3
+     - +2.7
+     - -11.9 to +15.5
    * - ``core_clk``
      - TT
-     - 177.9
+     - 180.4
      - +1.8
-     - -10.7 to +12.5
+     - -10.2 to +12.2
    * - ``core_clk``
      - FF
-     - 144.4
-     - +1.0
-     - -10.3 to +11.7
+     - 146.6
+     - +0.9
+     - -9.9 to +10.8
    * - ``fabric_clk``
      - SS
-     - 72.6
+     - 72.3
      - -0.5
-     - -0.3 to +1.5
+     - -0.3 to +1.6
    * - ``fabric_clk``
      - TT
-     - 54.0
+     - 53.8
      - -0.5
-     - -0.5 to +1.5
+     - -0.6 to +1.5
    * - ``fabric_clk``
      - FF
-     - 43.5
+     - 43.4
      - -0.5
-     - -0.7 to +1.5
+     - -0.8 to +1.5
 
-Note that the ``core_clk`` reference lies 1 to 3 ps after the registers' mean on the extracted wires, because ``make views`` chooses it before any SPEF is read. On stage eco of the release run the skew limit of the block's clock tree (30 ps between any two registers of a clock) holds at every corner: 28.1 ps at SS, 23.1 ps at TT and 22.1 ps at FF for ``core_clk``.
+Note that the ``core_clk`` reference lies 1 to 3 ps after the registers' mean on the extracted wires, because ``make views`` chooses it before any SPEF is read. On stage eco of the release run the skew limit of the block's clock tree (30 ps between any two registers of a clock) holds at every corner: 27.4 ps at SS, 22.4 ps at TT and 20.8 ps at FF for ``core_clk``.
 
 Port budgets
 ------------

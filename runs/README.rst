@@ -132,6 +132,15 @@ Each run that decided something has a record in this folder. Figures are at SS u
      - -
      - router markers on the notch edges 1,712 before, 0 after; no wire in the notch
      - -
+   * - ``route-notch``, cut-back ports
+     - 35a87c4
+     - detailed route, ECO, GDS and ``signoff run --only routing``
+     - +4.1 (flow)
+     - 0
+     - +13.4 (FF, flow)
+     - -
+     - router markers 0 (856 with a 48 nm cut-back); sign-off's routing check 0 violations, 0 shorts, 0 opens
+     - -
    * - ``place-path``
      - fdb4d0a
      - detailed placement
@@ -176,4 +185,13 @@ Each run that decided something has a record in this folder. Figures are at SS u
      - +13.8 (FF, flow), +13.5 (sign-off)
      - -
      - 0 router markers; V1.S.3 0, no judged DRC marker; sign-off's routing check 204 faults along the notch edges
+     - 14,981 + 7,960 placed
+   * - ``signoff-fifth`` (release 1.1)
+     - 934bb88
+     - clean checkout: GDS, ECO, own checks, whole sign-off (SIGNOFF PASS), views
+     - +4.1 (flow), +34.6 (sign-off)
+     - 0
+     - +13.4 (FF, flow), +11.6 (sign-off)
+     - -
+     - 0 router markers; sign-off's routing check 0 violations; no judged DRC marker in 106 of 529 windows
      - 14,981 + 7,960 placed

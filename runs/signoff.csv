@@ -1,16 +1,16 @@
 name,figure,value
 goatfish_rnm,bench_cycles,4033
 goatfish_rnm,bench_throughput_pct,100
-goatfish_rnm,cell_area_um2,16351
+goatfish_rnm,cell_area_um2,16351.4
 goatfish_rnm,core_area_um2,48540.9
 goatfish_rnm,die_area_um2,49497.4
 goatfish_rnm,excepted_endpoints,340
 goatfish_rnm,exceptions,18
-goatfish_rnm,hold_slack_ns,0.013546
+goatfish_rnm,hold_slack_ns,0.011552
 goatfish_rnm,max_delays_ns,0.87
 goatfish_rnm,period_ns,0.87
-goatfish_rnm,power_mw,241.192
-goatfish_rnm,setup_slack_ns,0.044668
+goatfish_rnm,power_mw,241.184
+goatfish_rnm,setup_slack_ns,0.034561
 goatfish_rnm,synth_cells,92182
 goatfish_rnm,timed_endpoints,66036
-goatfish_rnm,wire_length_um,1.32545e+06
+goatfish_rnm,wire_length_um,1.32523e+06

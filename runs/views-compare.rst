@@ -4,6 +4,60 @@ Hand-off views against the block
 Release run
 -----------
 
+At commit 934bb88 the release run of release 1.1 (``signoff-fifth``) built the views from a clean
+checkout with ``make views`` on the ECO it had routed, after its ``make signoff`` had ended, and
+``make check-views`` compared them with the block, with ``THREADS=8``. Every one of the 15 checks
+passed, and ``make check-views-bad`` failed its bad copy on exactly its three faults. The tables are
+read as in the first comparison below.
+
+SS:
+
+========  ===  ====  ===========  ===========  =================  =================  =====
+Group     In   Out   Setup        Hold         Clock-out, late    Clock-out, early   Diff
+========  ===  ====  ===========  ===========  =================  =================  =====
+dec_*     855  1     204.6/204.5  171.2/171.2  472.3/471.4        410.0/410.1        2.75
+dsp_*     1    1156  89.4/89.4    141.4/141.4  544.4/544.3        288.2/288.2        0.91
+cmt_*     78   0     -47.5/-47.4  138.6/138.6  -                  -                  0.01
+flush_*   21   0     0.8/0.8      157.9/157.9  -                  -                  0.00
+ahb_*     52   34    257.3/257.3  6.5/6.4      281.5/281.3        179.9/180.1        0.37
+scan_*    17   16    33.2/33.2    175.7/175.7  525.3/525.1        157.0/157.1        0.62
+others    2    0     -20.2/-20.2  -            -                  -                  0.00
+========  ===  ====  ===========  ===========  =================  =================  =====
+
+TT:
+
+========  ===  ====  ===========  ===========  =================  =================  =====
+Group     In   Out   Setup        Hold         Clock-out, late    Clock-out, early   Diff
+========  ===  ====  ===========  ===========  =================  =================  =====
+dec_*     855  1     144.9/144.9  132.0/132.0  341.5/341.2        297.3/297.5        1.79
+dsp_*     1    1156  44.4/44.4    115.2/115.2  408.5/408.3        215.2/215.3        0.72
+cmt_*     78   0     -51.0/-51.0  116.2/116.2  -                  -                  0.01
+flush_*   21   0     -8.5/-8.5    125.7/125.7  -                  -                  0.01
+ahb_*     52   34    176.5/176.5  9.8/9.8      198.4/198.3        131.5/131.6        0.21
+scan_*    17   16    20.1/20.1    130.5/130.5  398.9/398.6        114.2/114.4        0.34
+others    2    0     -29.4/-29.4  -            -                  -                  0.00
+========  ===  ====  ===========  ===========  =================  =================  =====
+
+FF:
+
+========  ===  ====  ===========  ===========  =================  =================  =====
+Group     In   Out   Setup        Hold         Clock-out, late    Clock-out, early   Diff
+========  ===  ====  ===========  ===========  =================  =================  =====
+dec_*     855  1     123.3/123.3  109.0/109.0  265.9/265.7        232.0/232.1        1.77
+dsp_*     1    1156  19.5/19.5    100.7/100.7  334.3/334.2        173.3/173.4        0.59
+cmt_*     78   0     -48.4/-48.4  101.5/101.5  -                  -                  0.01
+flush_*   21   0     -11.9/-11.9  105.9/105.9  -                  -                  0.01
+ahb_*     52   34    131.6/131.6  14.1/14.1    150.9/150.8        103.5/103.6        0.15
+scan_*    17   16    13.4/13.4    107.2/107.2  327.8/327.6        90.0/90.1          0.29
+others    2    0     -30.6/-30.6  -            -                  -                  0.00
+========  ===  ====  ===========  ===========  =================  =================  =====
+
+The largest difference of a port, 2.75 ps at SS in the ``dec_*`` group, lies within the check's
+allowance of 5 ps pessimistic and 1 ps optimistic; which port it is was not read out.
+
+Release 1.0 run
+---------------
+
 At commit 7594c33 the release run (``signoff-fourth``) built the views from a clean checkout with
 ``make views`` on the ECO it had routed, and ``make check-views`` compared them with the block,
 with ``THREADS=4``, while sign-off ran beside them. Every one of the 15 checks passed. The tables
@@ -53,7 +107,7 @@ others    2    0     -31.3/-31.3  -            -                  -             
 
 The largest difference of a port, 3.05 ps at SS in the ``dec_*`` group, lies within the check's
 allowance of 5 ps pessimistic and 1 ps optimistic; which port it is was not read out. The rest of
-this record is the first comparison, on an earlier layout.
+this record after it is the first comparison, on an earlier layout.
 
 First comparison
 ----------------
