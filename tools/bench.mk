@@ -7,10 +7,11 @@ BENCH_PERIOD_NS ?= 0.87
 BENCH_MACROS = macros/fakeram7_128x64.sv macros/fakeram_256x64.sv macros/fakeregfile_32x46.sv
 
 # design and bench sources, and one word per run, from design.json
-BENCH_FILES = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files']))") \
+DESIGN_JSON ?= design.json
+BENCH_FILES = $(shell python3 -c "import json; d = json.load(open('$(DESIGN_JSON)')); print(' '.join(d['files']))") \
               $(BENCH_MACROS) \
-              $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['bench']['files']))")
-BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(p.replace(' ', ':') for p in json.load(open('design.json'))['bench']['plusargs']))")
+              $(shell python3 -c "import json; d = json.load(open('$(DESIGN_JSON)')); print(' '.join(d['bench']['files']))")
+BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(p.replace(' ', ':') for p in json.load(open('$(DESIGN_JSON)'))['bench']['plusargs']))")
 
 .PHONY: bench
 
