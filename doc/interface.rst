@@ -471,6 +471,33 @@ Counters wrap at 2\ :sup:`32`. A write to ECC_COUNT or a FOLD counter sets it to
 
 ECC_INJECT: a write with bit 8 set arms the injection. The next code word that the free list writes from its gather buffers (not the words written at initialization) is stored with bit [5:0] inverted, and bit 8 then clears. Bits 0 to 39 are the four register numbers (register r of the word in bits 10r+9 to 10r) and bits 40 to 45 the check bits. Each time that word is read into a head buffer, the error is corrected, the registers come out right, and ECC_COUNT advances by one. A restore can read the word again, so one injection can count more than once. A bit number above 45 inverts nothing but still disarms.
 
+Counters from release 1.2
+-------------------------
+
+Release 1.2 changes ECC_COUNT and the four fold counters (FOLD_ZERO, FOLD_INLINE, FOLD_CONST and FOLD_ADDI) in two ways, and nothing else. The text above describes release 1.1, whose layout stays as it was signed off. In release 1.2 a write loads the counter with the written value, and a counter stops at 0xFFFF_FFFF instead of wrapping. Software can then preset a counter so that it reaches the top after a chosen number of events, and a large count never wraps to a small one.
+
+Each counter changes only in a ``core_clk`` cycle in which it is written, in which a group is renamed (fold counters), or in which corrected errors are counted (ECC_COUNT). In such a cycle the new value is as follows, where V is the value before the cycle, N is the count of that cycle and W is the written value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - In the cycle
+     - New value
+   * - a write, with or without a count
+     - W
+   * - a count N and no write, V + N at most 0xFFFF_FFFF
+     - V + N
+   * - a count N and no write, V + N above 0xFFFF_FFFF
+     - 0xFFFF_FFFF
+   * - neither
+     - V
+
+N is, for a fold counter, the number of slots of the renamed group whose new mapping came from the counter's rule (0 to ``SLOTS``), and for ECC_COUNT the number of code words corrected in that cycle (0 to 8, one for each bank whose word was corrected). A count that would pass the top leaves the counter at 0xFFFF_FFFF, and it stays there, whatever is counted, until a write or a core reset. A write of 0 clears the counter, and a write of 0xFFFF_FFFF sets it at the top.
+
+A write is performed in one ``core_clk`` cycle, after the address phase and before ``ahb_hreadyout`` rises for it. If a group is renamed, or an error is corrected, in that same cycle, the write wins and that cycle's count is lost. Groups renamed and errors corrected in earlier cycles are counted into the old value, which the write replaces. Those in later cycles are counted from W. Seen from the bus, a read that follows the write therefore returns min(W + C, 0xFFFF_FFFF), where C counts at least what was renamed or corrected after the write completed and at most what was renamed or corrected after its address phase.
+
+A read returns the value in the cycle in which the core performs it, and the order between a read and a count in that cycle is free. A core reset sets every counter to 0. A fabric reset changes no counter, and a write that has reached the core half when the fabric reset is asserted is performed with its whole value or not at all. A group squashed by a flush before it reaches dispatch may or may not have been counted, as in release 1.1.
+
 Constant table
 --------------
 
