@@ -7,6 +7,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include tools/checks.mk
+include tools/bench.mk
 
 export BUILD_DIR := build
 BUILD := $(BUILD_DIR)
@@ -523,6 +524,99 @@ signoff: $(SO_GDS)
 	  $(MAKE) --no-print-directory $$check NETLIST=$(SO_DIR)/$(TOP).v || { status=1; echo "signoff: $$check failed"; }; \
 	done; \
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) -D stage=$(SIGNOFF_STAGE) -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/$(TOP) || status=1; \
+	exit $$status
+
+# ---------------------------------------------------------------- release 1.2: counters ECO
+# Release 1.1's rtl/, tb/, model/ and its layout stay as they are. The ECO's patches in eco/counters apply to a
+# copy of the sources in build/counters/src, whose design.json names the copy. The patched RTL is synthesized
+# again, its changed cones are put into the base ECO stage's routed database, and only those are placed and
+# routed (build/counters). signoff/goatfish_rnm_counters.toml judges the result against the same limits.
+
+.PHONY: counters counters-src counters-synth counters-bench counters-equiv signoff-counters
+
+COUNTERS := $(BUILD)/counters
+COUNTERS_SRC := $(COUNTERS)/src
+COUNTERS_JSON := $(COUNTERS)/design.json
+COUNTERS_PATCHES := $(sort $(wildcard eco/counters/*.patch))
+COUNTERS_COPIED := design.json $(wildcard rtl/*.sv tb/*.sv tb/cells/*.sv model/*.py)
+COUNTERS_SYNTH := $(COUNTERS)/synth/$(TOP).v
+COUNTERS_CONES := $(COUNTERS)/cones/patch.tcl
+COUNTERS_ROUTE_DB := $(COUNTERS)/route/$(TOP).odb
+COUNTERS_DB := $(COUNTERS)/$(TOP).odb
+PNR_DIR += $(COUNTERS)
+
+# RTL files of the patched copy, read when a recipe runs
+counters_rtl = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(COUNTERS_JSON)"))["files"]))')
+
+# Registers whose next state the ECO changes; their fan-in cones are replaced.
+COUNTERS_REGISTERS := u_registers.fold_q u_registers.ecc_count_q
+
+# Hold slack kept in hand on the new paths (ps): the base HOLD_MARGIN, plus what the flow's extraction
+# read above sign-off at FF in release 1.1 (runs/extraction-compare.rst).
+export COUNTERS_HOLD_MARGIN := 20
+
+counters-src: $(COUNTERS_JSON)
+counters-synth: $(COUNTERS_SYNTH)
+counters: $(COUNTERS_DB) $(COUNTERS)/$(TOP).gds
+
+# The copy is made afresh and patched; its checksum file changes only when the patched content does.
+$(COUNTERS_JSON): $(call hashed,$(COUNTERS_PATCHES) $(COUNTERS_COPIED) scripts/eco_design.py)
+	rm -rf $(COUNTERS_SRC)
+	mkdir -p $(COUNTERS_SRC)
+	cp -r rtl tb model design.json $(COUNTERS_SRC)/
+	for patch in $(COUNTERS_PATCHES); do \
+	  echo "counters: applying $$patch"; \
+	  patch -p1 --no-backup-if-mismatch -d $(COUNTERS_SRC) < $$patch; \
+	done
+	python3 scripts/eco_design.py $(COUNTERS_SRC) $@
+	( cd $(COUNTERS_SRC) && find . -type f | sort | xargs sha256sum ) > $(COUNTERS)/src.sha256.new
+	if cmp -s $(COUNTERS)/src.sha256.new $(COUNTERS)/src.sha256; then rm $(COUNTERS)/src.sha256.new; \
+	  else mv $(COUNTERS)/src.sha256.new $(COUNTERS)/src.sha256; echo "counters: patched sources changed"; fi
+
+$(COUNTERS)/src.sha256: $(COUNTERS_JSON)
+
+counters-bench: $(COUNTERS_JSON)
+	$(MAKE) --no-print-directory bench DESIGN_JSON=$(COUNTERS_JSON) BENCH_DIR=$(COUNTERS)/bench
+
+$(COUNTERS_SYNTH): $(COUNTERS)/src.sha256 $(call hashed,$(SDC_FILE) tools/synth.tcl) $(TECH7_LEF)
+	mkdir -p $(@D)
+	RTL_FILES="$(counters_rtl)" SYNTH_DIR=$(@D) $(SYNTH) 2>&1 | tee $(@D)/synth.log
+
+# the new cones, as commands on the base ECO stage's database
+$(COUNTERS_CONES): $(call hashed,$(COUNTERS_SYNTH) $(ECO_DB) scripts/eco_cones.py scripts/netlist.py)
+	mkdir -p $(@D)
+	python3 scripts/eco_cones.py --old $(BUILD)/eco/$(TOP).v --new $(COUNTERS_SYNTH) \
+	    $(COUNTERS_REGISTERS:%=--register %) $(SS_LIBS:%=--lib %) --output $@ 2>&1 | tee $(@D)/eco_cones.log
+
+$(COUNTERS_ROUTE_DB): $(call hashed,$(ECO_DB) $(COUNTERS_CONES) $(SDC_FILE) flow/setup.tcl flow/ports.tcl \
+                      flow/eco_counters.tcl)
+	mkdir -p $(@D)
+	$(PNR) flow/eco_counters.tcl 2>&1 | tee $(@D)/eco_counters.log
+
+$(COUNTERS)/route/routed.def: $(call hashed,$(COUNTERS_ROUTE_DB) flow/detail_route.tcl)
+	ROUTE_DIR=$(@D) $(DROUTE) flow/detail_route.tcl 2>&1 | tee $(@D)/detail_route.log
+
+$(COUNTERS_DB): $(call hashed,$(COUNTERS)/route/routed.def $(SDC_FILE) flow/setup.tcl flow/finish.tcl)
+	ROUTE_DIR=$(COUNTERS)/route STAGE=counters $(PNR) flow/finish.tcl 2>&1 | tee $(@D)/finish.log
+
+# proof of the ECO's netlist against the patched RTL, with the patched synthesis as hints
+counters-equiv: $(COUNTERS_DB)
+	$(MAKE) --no-print-directory equiv NETLIST=$(COUNTERS)/$(TOP).v RTL_FILES="$(counters_rtl)" \
+	    SYNTH_DIR=$(COUNTERS)/synth
+
+# The own checks of the routed layout, scan and reset on the ECO, then the ECO's sign-off.
+COUNTERS_SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)_counters
+signoff-counters: $(COUNTERS)/$(TOP).gds
+	@status=0; \
+	for check in $(filter-out equiv,$(OWN_CHECKS)); do \
+	  echo "signoff-counters: make $$check"; \
+	  $(MAKE) --no-print-directory $$check SIGNOFF_STAGE=counters NETLIST=$(COUNTERS)/$(TOP).v \
+	      RTL_FILES="$(counters_rtl)" || { status=1; echo "signoff-counters: $$check failed"; }; \
+	done; \
+	echo "signoff-counters: make counters-equiv"; \
+	$(MAKE) --no-print-directory counters-equiv || { status=1; echo "signoff-counters: counters-equiv failed"; }; \
+	signoff run signoff/$(TOP)_counters.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --record \
+	    --out $(COUNTERS_SIGNOFF_OUT) || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------- housekeeping
