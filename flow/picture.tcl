@@ -23,10 +23,23 @@ if {[info exists ::env(PICTURE_CONGESTION)]} {
     }
     global_route -allow_congestion -congestion_iterations 30
     lappend options {{Heat Maps/Routing Congestion} true} {Nets/Signal false} {Nets/Clock false}
+
+    # Give the map a legend of its colours, usage in percent of each gcell's capacity from 0 to 100%.
+    # Gcells at 100% and over take the top colour.
+    gui::set_heatmap Routing DisplayMin 0
+    gui::set_heatmap Routing DisplayMax 100
+    gui::set_heatmap Routing ShowLegend 1
+
+    # Draw at 0.4 um a pixel. The legend keeps its size in pixels, so at 0.2 um it was unreadable once
+    # shrunk to 560 pixels for the records, and the heat map needs no cells drawn.
+    set resolution 0.4
 }
 
 # Draw at 0.2 um a pixel, the coarsest scale at which the standard cells are still drawn.
-set command [list save_image -resolution 0.2]
+if {![info exists resolution]} {
+    set resolution 0.2
+}
+set command [list save_image -resolution $resolution]
 foreach option $options {
     lappend command -display_option $option
 }

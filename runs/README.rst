@@ -57,7 +57,7 @@ Each run that decided something has a record in this folder. Figures are at SS u
      - -200.7
      - -92.6
      - +6.6 (FF)
-     - 363 tracks
+     - 363 tracks on 299 edges after repair; log not kept
      - 1,969 (router), 2,039 (checker)
      - -
    * - ``route-s7``, first pass
@@ -66,7 +66,7 @@ Each run that decided something has a record in this folder. Figures are at SS u
      - -98.0
      - -3.57
      - +3.9 (FF)
-     - -
+     - not recorded; log not kept
      - 1,741 router markers (1,712 on the notch edges); 31 at sign-off
      - -
    * - ``route-s7``, second pass
@@ -75,7 +75,7 @@ Each run that decided something has a record in this folder. Figures are at SS u
      - -90.3
      - -1.66
      - +6.4 (FF)
-     - 10.6% of the die above 100%
+     - 10.6% of the die above 100%; tracks not recorded, log not kept
      - 1,712 router markers, all on the notch edges
      - -
    * - ``route-s7``, ECO of the second pass
@@ -84,7 +84,7 @@ Each run that decided something has a record in this folder. Figures are at SS u
      - -251.0
      - -0.38
      - +6.7 (FF)
-     - -
+     - not recorded; log not kept
      - 171 router markers off the notch edges
      - -
    * - ``route-s7``, third pass; ``signoff-first``
@@ -93,7 +93,7 @@ Each run that decided something has a record in this folder. Figures are at SS u
      - -21.6 (flow), +10.5 (sign-off)
      - -0.08 (flow)
      - -1.0 (sign-off, FF)
-     - -
+     - not recorded; log not kept
      - 5 shorts at sign-off; V1.S.3 116 in 106 windows
      - 15,849 + 7,960
    * - ``route-s7``, fourth pass; ``signoff-second``
@@ -102,7 +102,7 @@ Each run that decided something has a record in this folder. Figures are at SS u
      - -1.4 (flow), +27.9 (sign-off)
      - -0.001 (flow)
      - +11.6 (sign-off)
-     - -
+     - not recorded; log not kept
      - 0 off the notch edges; V1.S.3 128 in 106 windows
      - 16,234 + 7,960
    * - ``route-s7``, ECO of the fourth pass; ``signoff-third``
@@ -111,7 +111,7 @@ Each run that decided something has a record in this folder. Figures are at SS u
      - +45.3 (flow), +51.9 (sign-off)
      - 0
      - +14.6 (sign-off)
-     - -
+     - not recorded; log not kept
      - 0 off the notch edges; V1.S.3 127 in 106 windows
      - 16,399 + 7,960
    * - ``drc-v1`` (V1.S.3)
@@ -120,7 +120,7 @@ Each run that decided something has a record in this folder. Figures are at SS u
      - -
      - -
      - -
-     - -
+     - log not kept; the same route inputs rebuilt at 166f159: 778 tracks on 685 edges, 622 on 581 after repair
      - V1.S.3 127 in 106 windows before, 0 after (and 0 in four other draws of windows); grid end cuts with another V1 within 30 nm over the whole die 2,886 before, 0 after
      - -
    * - ``route-notch``
@@ -129,7 +129,7 @@ Each run that decided something has a record in this folder. Figures are at SS u
      - -
      - -
      - -
-     - -
+     - on the global routes of fdb4d0a (row ``drc-v1``); log not kept
      - router markers on the notch edges 1,712 before, 0 after; no wire in the notch
      - -
    * - ``route-notch``, cut-back ports
@@ -138,7 +138,7 @@ Each run that decided something has a record in this folder. Figures are at SS u
      - +4.1 (flow)
      - 0
      - +13.4 (FF, flow)
-     - -
+     - route stage of 7594c33, not run again: 715 tracks on 634 edges, 644 on 610 after repair
      - router markers 0 (856 with a 48 nm cut-back); sign-off's routing check 0 violations, 0 shorts, 0 opens
      - -
    * - ``place-path``
@@ -156,7 +156,7 @@ Each run that decided something has a record in this folder. Figures are at SS u
      - +15.0 (flow)
      - 0
      - +15.2 (FF, flow)
-     - -
+     - route stage: 715 tracks on 634 edges, 658 on 620 after repair
      - 0 router markers; core_clk skew 43.6 ps before, 26.5 ps after (own check)
      - 14,981 + 7,960 placed
    * - ``views-compare``
@@ -174,7 +174,7 @@ Each run that decided something has a record in this folder. Figures are at SS u
      - +15.0 (flow), pass (sign-off slack check)
      - 0
      - +15.2 (FF, flow)
-     - -
+     - route stage: 715 tracks on 634 edges, 658 on 620 after repair
      - 0 router markers; sign-off electrical: ``dec_imm[127]`` meets logic beside its port buffer; drc, ir, routing not run to the end
      - 14,981 + 7,960 placed
    * - ``signoff-fourth`` (release 1.0)
@@ -183,7 +183,7 @@ Each run that decided something has a record in this folder. Figures are at SS u
      - +22.8 (flow), +44.7 (sign-off)
      - 0
      - +13.8 (FF, flow), +13.5 (sign-off)
-     - -
+     - route stage: 715 tracks on 634 edges, 644 on 610 after repair
      - 0 router markers; V1.S.3 0, no judged DRC marker; sign-off's routing check 204 faults along the notch edges
      - 14,981 + 7,960 placed
    * - ``signoff-fifth`` (release 1.1)
@@ -192,6 +192,6 @@ Each run that decided something has a record in this folder. Figures are at SS u
      - +4.1 (flow), +34.6 (sign-off)
      - 0
      - +13.4 (FF, flow), +11.6 (sign-off)
-     - -
+     - route stage: 715 tracks on 634 edges, 644 on 610 after repair, 9% of the die above what detailed routing can fill (record ``route-congestion``)
      - 0 router markers; sign-off's routing check 0 violations; no judged DRC marker in 106 of 529 windows
      - 14,981 + 7,960 placed
