@@ -551,8 +551,9 @@ counters_rtl = $(shell python3 -c 'import json; print(" ".join(json.load(open("$
 # Registers whose next state the ECO changes; their fan-in cones are replaced.
 COUNTERS_REGISTERS := u_registers.fold_q u_registers.ecc_count_q
 
-# Hold slack kept in hand on the new paths (ps): the base HOLD_MARGIN, plus what the flow's extraction
-# read above sign-off at FF in release 1.1 (runs/extraction-compare.rst).
+# Hold slack kept in hand on the new paths (ps). The repair reads hold on the flow's own estimates, which
+# read up to 2.1 ps above sign-off near the margin in release 1.1, so 18 ps keeps sign-off at the base
+# HOLD_MARGIN (runs/extraction-compare.rst); 2 ps more cover the endpoints whose gap reached 4.2 ps.
 export COUNTERS_HOLD_MARGIN := 20
 
 counters-src: $(COUNTERS_JSON)
@@ -599,22 +600,62 @@ $(COUNTERS)/route/routed.def: $(call hashed,$(COUNTERS_ROUTE_DB) flow/detail_rou
 $(COUNTERS_DB): $(call hashed,$(COUNTERS)/route/routed.def $(SDC_FILE) flow/setup.tcl flow/finish.tcl)
 	ROUTE_DIR=$(COUNTERS)/route STAGE=counters $(PNR) flow/finish.tcl 2>&1 | tee $(@D)/finish.log
 
+# The ECO's [frozen] table, with every start cell that it removed, is committed as
+# signoff/goatfish_rnm_counters_frozen.toml. counters-frozen writes it again from the layouts, and
+# check-counters-frozen fails when the committed table differs from the one that the layouts give.
+COUNTERS_FROZEN := signoff/$(TOP)_counters_frozen.toml
+COUNTERS_FROZEN_ARGS = --start $(BUILD)/eco/$(TOP).def --final $(COUNTERS)/$(TOP).def --start-name '$$build/eco/$(TOP).def'
+.PHONY: counters-frozen check-counters-frozen
+counters-frozen: $(COUNTERS_DB)
+	python3 scripts/eco_frozen.py $(COUNTERS_FROZEN_ARGS) --output $(COUNTERS_FROZEN)
+
+check-counters-frozen: $(COUNTERS_DB)
+	python3 scripts/eco_frozen.py $(COUNTERS_FROZEN_ARGS) --output $(COUNTERS)/frozen.toml
+	diff $(COUNTERS_FROZEN) $(COUNTERS)/frozen.toml
+	@echo "check-counters-frozen: the committed table is the layouts' own"
+
+# A start cell moved by one site in the bad case must stop the table, naming that cell alone.
+.PHONY: check-counters-frozen-bad
+check-counters-frozen-bad:
+	mkdir -p $(BUILD)/check_bad
+	if python3 scripts/eco_frozen.py --start tests/cases/frozen_bad_start.def --final tests/cases/frozen_bad_final.def \
+	    --start-name bad --output $(BUILD)/check_bad/frozen_bad.toml > $(BUILD)/check_bad/frozen_bad.log 2>&1; then \
+	    cat $(BUILD)/check_bad/frozen_bad.log; echo "frozen_bad: the bad case passed"; exit 1; fi
+	cat $(BUILD)/check_bad/frozen_bad.log
+	test "$$(grep -c 'FAIL: moved or changed' $(BUILD)/check_bad/frozen_bad.log)" = 1
+	grep -q "FAIL: moved or changed: moved " $(BUILD)/check_bad/frozen_bad.log
+	@echo "frozen_bad: the table stopped on the one moved cell"
+
+# worst paths into and out of the changed counters on the ECO's extracted wires
+.PHONY: counters-report
+counters-report: $(COUNTERS_DB)
+	$(PNR) flow/report_counters.tcl 2>&1 | tee $(COUNTERS)/report_counters.log
+
 # proof of the ECO's netlist against the patched RTL, with the patched synthesis as hints
 counters-equiv: $(COUNTERS_DB)
 	$(MAKE) --no-print-directory equiv NETLIST=$(COUNTERS)/$(TOP).v RTL_FILES="$(counters_rtl)" \
 	    SYNTH_DIR=$(COUNTERS)/synth
 
-# The own checks of the routed layout, scan and reset on the ECO, then the ECO's sign-off.
+# The own checks of the routed layout, scan and reset on the ECO, its paths into the counters and its proof
+.PHONY: counters-checks
+counters-checks: $(COUNTERS)/$(TOP).gds
+	@status=0; \
+	for check in $(filter-out equiv,$(OWN_CHECKS)); do \
+	  echo "counters-checks: make $$check"; \
+	  $(MAKE) --no-print-directory $$check SIGNOFF_STAGE=counters NETLIST=$(COUNTERS)/$(TOP).v \
+	      RTL_FILES="$(counters_rtl)" || { status=1; echo "counters-checks: $$check failed"; }; \
+	done; \
+	for check in check-counters-frozen counters-report counters-equiv; do \
+	  echo "counters-checks: make $$check"; \
+	  $(MAKE) --no-print-directory $$check || { status=1; echo "counters-checks: $$check failed"; }; \
+	done; \
+	exit $$status
+
+# the own checks, then the ECO's sign-off
 COUNTERS_SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)_counters
 signoff-counters: $(COUNTERS)/$(TOP).gds
 	@status=0; \
-	for check in $(filter-out equiv,$(OWN_CHECKS)); do \
-	  echo "signoff-counters: make $$check"; \
-	  $(MAKE) --no-print-directory $$check SIGNOFF_STAGE=counters NETLIST=$(COUNTERS)/$(TOP).v \
-	      RTL_FILES="$(counters_rtl)" || { status=1; echo "signoff-counters: $$check failed"; }; \
-	done; \
-	echo "signoff-counters: make counters-equiv"; \
-	$(MAKE) --no-print-directory counters-equiv || { status=1; echo "signoff-counters: counters-equiv failed"; }; \
+	$(MAKE) --no-print-directory counters-checks || status=1; \
 	signoff run signoff/$(TOP)_counters.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --record \
 	    --out $(COUNTERS_SIGNOFF_OUT) || status=1; \
 	exit $$status

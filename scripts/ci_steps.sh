@@ -81,6 +81,15 @@ step views_bad make check-views-bad
 step equiv make equiv NETLIST=build/eco/goatfish_rnm.v
 step equiv_bad make equiv-bad
 
+# release 1.2: the counters ECO on the patched copy of the sources and on the base ECO's routed database
+step counters_src make counters-src
+step counters_function signoff run signoff/goatfish_rnm_counters.toml --only lock,design,bench,coverage,mutants \
+    --out build/signoff/ci_counters_function
+step counters make counters
+step counters_frozen_bad make check-counters-frozen-bad
+step counters_frozen signoff run signoff/goatfish_rnm_counters.toml --only frozen --out build/signoff/ci_counters_frozen
+step counters_checks make counters-checks
+
 echo "ci: listed misses: ${misses[*]:-none}"
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -1,5 +1,6 @@
 # Goatfish-RNM release 1.2: counters ECO
-include = "signoff/goatfish_rnm.limits.toml"
+# The [frozen] table, with the start cells that the ECO removed, is written by make counters-frozen.
+include = ["signoff/goatfish_rnm.limits.toml", "signoff/goatfish_rnm_counters_frozen.toml"]
 design = "$build/counters/design.json"
 patience = 3
 
@@ -88,3 +89,24 @@ scheme = "qualified"
 from = ["u_ahb_core.read_data_q", "u_ahb_core.error_q"]
 to = ["u_ahb_fabric.hrdata_q", "u_ahb_fabric.error_first_q", "u_ahb_fabric.hreadyout_q", "u_ahb_fabric.hresp_q"]
 reason = "held steady while the acknowledge is high, and taken by the fabric half only on the synchronized acknowledge"
+
+
+# ECO targets. No start cell moves or changes size. The new cones hold 580 cells and take 81 buffers
+# that part their loads from shared start nets; the ceiling leaves 40% more for the timing repair.
+# They make or change about 1,000 nets, and the detailed router also moves the wires of neighbouring
+# nets in its windows, counted here as up to four times as many again.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 950
+
+[[goal]]
+figure = "nets_rerouted"
+max = 5000
