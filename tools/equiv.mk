@@ -10,6 +10,10 @@ EQUIV_THREADS ?= $(THREADS)
 EQUIV_REF = gatesyn ref
 EQUIV_RUN = eqcheck --config
 
+# RTL and synthesis stages of the reference, which an ECO names for its patched copy
+EQUIV_RTL ?= $(RTL_FILES)
+EQUIV_SYNTH ?= $(SYNTH_DIR)
+
 # eqcheck refuses a path through a symbolic link, and build is one, so it runs in the real folder.
 EQUIV_ROOT = $(or $(realpath $(BUILD)),$(error equiv: no build folder $(BUILD)))/equiv
 
@@ -18,22 +22,22 @@ EQUIV_ROOT = $(or $(realpath $(BUILD)),$(error equiv: no build folder $(BUILD)))
 # its working folder.
 define equiv_run
 	@test -f $(NETLIST) || { echo "equiv: FAIL: no netlist $(NETLIST)"; exit 1; }
-	@test -d $(SYNTH_DIR)/stages || { echo "equiv: FAIL: no $(SYNTH_DIR)/stages from synthesis"; exit 1; }
+	@test -d $(EQUIV_SYNTH)/stages || { echo "equiv: FAIL: no $(EQUIV_SYNTH)/stages from synthesis"; exit 1; }
 	rm -rf $(EQUIV_ROOT)/$(1)
 	mkdir -p $(EQUIV_ROOT)/$(1)/in
 	@echo "equiv: $(NETLIST) against the RTL in $(EQUIV_ROOT)/$(1)"
 
 	# reference from the RTL, without the scan outputs, which the RTL ties low
-	@echo "equiv: reference from $(words $(RTL_FILES)) RTL files at SLOTS=$(SLOTS)"
+	@echo "equiv: reference from $(words $(EQUIV_RTL)) RTL files at SLOTS=$(SLOTS)"
 	@$(EQUIV_REF) --top $(TOP) -G SLOTS=$(SLOTS) $(RTL_INCLUDES:%=-I %) $(SYNTH_LIBS:%=--lib %) \
 	    --remove-port scan_out --findings $(EQUIV_ROOT)/$(1)/findings.txt -o $(EQUIV_ROOT)/$(1)/in/ref.v \
-	    $(RTL_FILES) 2>&1 | tee $(EQUIV_ROOT)/$(1)/ref.log
+	    $(EQUIV_RTL) 2>&1 | tee $(EQUIV_ROOT)/$(1)/ref.log
 	@grep -v -E '^(wire|memory|module|file) ' $(EQUIV_ROOT)/$(1)/findings.txt | sed 's/^/equiv: reference finding: /' || true
 
 	# netlist copy with scan_out internal, and synthesis stages as hints
 	python3 scripts/netlist_copy.py $(NETLIST) $(EQUIV_ROOT)/$(1)/in/net.v --internal scan_out $(2) \
 	    | tee $(EQUIV_ROOT)/$(1)/netlist_copy.log
-	cp -r -l $(SYNTH_DIR)/stages $(EQUIV_ROOT)/$(1)/in/stages
+	cp -r -l $(EQUIV_SYNTH)/stages $(EQUIV_ROOT)/$(1)/in/stages
 
 	# job
 	@{ cat tools/equiv.yaml; \
