@@ -480,7 +480,8 @@ check-clock-bad:
 
 NETLIST ?= $(BUILD)/place/$(TOP).v
 CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
-XPROP_SOURCES = --rtl $(RTL_FILES) --rtl-cell tb/cells/ICGx1_ASAP7_75t_L.sv $(SRAMS:%=--macro macros/%.sv) \
+XPROP_RTL ?= $(RTL_FILES)
+XPROP_SOURCES = --rtl $(XPROP_RTL) --rtl-cell tb/cells/ICGx1_ASAP7_75t_L.sv $(SRAMS:%=--macro macros/%.sv) \
                 --bench tests/xprop_tb.sv --rtl-sim '$(CHECK_RTL_SIM)'
 
 check-scan:
@@ -560,7 +561,7 @@ counters-src: $(COUNTERS_JSON)
 counters-synth: $(COUNTERS_SYNTH)
 counters: $(COUNTERS_DB) $(COUNTERS)/$(TOP).gds
 
-# The copy is made afresh and patched; its checksum file changes only when the patched content does.
+# The copy is made afresh and patched; its RTL checksum file changes only when the patched RTL does.
 $(COUNTERS_JSON): $(call hashed,$(COUNTERS_PATCHES) $(COUNTERS_COPIED) scripts/eco_design.py)
 	rm -rf $(COUNTERS_SRC)
 	mkdir -p $(COUNTERS_SRC)
@@ -570,16 +571,17 @@ $(COUNTERS_JSON): $(call hashed,$(COUNTERS_PATCHES) $(COUNTERS_COPIED) scripts/e
 	  patch -p1 --no-backup-if-mismatch -d $(COUNTERS_SRC) < $$patch; \
 	done
 	python3 scripts/eco_design.py $(COUNTERS_SRC) $@
-	( cd $(COUNTERS_SRC) && find . -type f | sort | xargs sha256sum ) > $(COUNTERS)/src.sha256.new
-	if cmp -s $(COUNTERS)/src.sha256.new $(COUNTERS)/src.sha256; then rm $(COUNTERS)/src.sha256.new; \
-	  else mv $(COUNTERS)/src.sha256.new $(COUNTERS)/src.sha256; echo "counters: patched sources changed"; fi
+	( cd $(COUNTERS_SRC) && find rtl -type f | sort | xargs sha256sum ) > $(COUNTERS)/rtl.sha256.new
+	if cmp -s $(COUNTERS)/rtl.sha256.new $(COUNTERS)/rtl.sha256; then rm $(COUNTERS)/rtl.sha256.new; \
+	  else mv $(COUNTERS)/rtl.sha256.new $(COUNTERS)/rtl.sha256; echo "counters: patched RTL changed"; fi
 
-$(COUNTERS)/src.sha256: $(COUNTERS_JSON)
+# checksums of the patched RTL, which synthesis reads; the bench and the model do not start it again
+$(COUNTERS)/rtl.sha256: | $(COUNTERS_JSON)
 
 counters-bench: $(COUNTERS_JSON)
 	$(MAKE) --no-print-directory bench DESIGN_JSON=$(COUNTERS_JSON) BENCH_DIR=$(COUNTERS)/bench
 
-$(COUNTERS_SYNTH): $(COUNTERS)/src.sha256 $(call hashed,$(SDC_FILE) tools/synth.tcl) $(TECH7_LEF)
+$(COUNTERS_SYNTH): $(COUNTERS)/rtl.sha256 $(call hashed,$(SDC_FILE) tools/synth.tcl) $(TECH7_LEF)
 	mkdir -p $(@D)
 	RTL_FILES="$(counters_rtl)" SYNTH_DIR=$(@D) $(SYNTH) 2>&1 | tee $(@D)/synth.log
 
@@ -633,8 +635,8 @@ counters-report: $(COUNTERS_DB)
 
 # proof of the ECO's netlist against the patched RTL, with the patched synthesis as hints
 counters-equiv: $(COUNTERS_DB)
-	$(MAKE) --no-print-directory equiv NETLIST=$(COUNTERS)/$(TOP).v RTL_FILES="$(counters_rtl)" \
-	    SYNTH_DIR=$(COUNTERS)/synth
+	$(MAKE) --no-print-directory equiv NETLIST=$(COUNTERS)/$(TOP).v EQUIV_RTL="$(counters_rtl)" \
+	    EQUIV_SYNTH=$(COUNTERS)/synth
 
 # The own checks of the routed layout, scan and reset on the ECO, its paths into the counters and its proof
 .PHONY: counters-checks
@@ -643,7 +645,7 @@ counters-checks: $(COUNTERS)/$(TOP).gds
 	for check in $(filter-out equiv,$(OWN_CHECKS)); do \
 	  echo "counters-checks: make $$check"; \
 	  $(MAKE) --no-print-directory $$check SIGNOFF_STAGE=counters NETLIST=$(COUNTERS)/$(TOP).v \
-	      RTL_FILES="$(counters_rtl)" || { status=1; echo "counters-checks: $$check failed"; }; \
+	      XPROP_RTL="$(counters_rtl)" || { status=1; echo "counters-checks: $$check failed"; }; \
 	done; \
 	for check in check-counters-frozen counters-report counters-equiv; do \
 	  echo "counters-checks: make $$check"; \

@@ -467,7 +467,7 @@ Addresses are byte addresses. Unused bits read as 0 and are ignored on writes. E
      - 0
      - [0] entry k valid
 
-Counters wrap at 2\ :sup:`32`. A write to ECC_COUNT or a FOLD counter sets it to 0, and counts from groups renamed while the write crosses may land before or after the clear.
+In release 1.1, counters wrap at 2\ :sup:`32`. A write to ECC_COUNT or a FOLD counter sets it to 0, and counts from groups renamed while the write crosses may land before or after the clear. Release 1.2 loads the written value and stops at the top instead (section Counters from release 1.2).
 
 ECC_INJECT: a write with bit 8 set arms the injection. The next code word that the free list writes from its gather buffers (not the words written at initialization) is stored with bit [5:0] inverted, and bit 8 then clears. Bits 0 to 39 are the four register numbers (register r of the word in bits 10r+9 to 10r) and bits 40 to 45 the check bits. Each time that word is read into a head buffer, the error is corrected, the registers come out right, and ECC_COUNT advances by one. A restore can read the word again, so one injection can count more than once. A bit number above 45 inverts nothing but still disarms.
 

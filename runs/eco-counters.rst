@@ -1,0 +1,114 @@
+Counters ECO
+============
+
+Release 1.2 changes ECC_COUNT and the four fold counters so that a write loads the written value and
+a count stops at 0xFFFF_FFFF (interface notes, section Counters from release 1.2). The change is a
+functional ECO on the routed database of the base ``eco`` stage, which is release 1.1's signed-off
+layout. The flow notes (section Counters ECO) describe the stage. This record gives the trials that
+shaped it. Every trial ran on 8 threads from the same base database and the same patched synthesis.
+
+The base
+--------
+
+The base flow was rebuilt from a clean checkout into an empty build folder with ``make eco
+THREADS=8`` (22 minutes). Its routed DEF is release 1.1's, byte for byte:
+
+.. code-block:: text
+
+   69636e5e91123d7f021abe4f969763821b4ae66da3ed96a171150986ac739b29  build/eco/goatfish_rnm.def (this rebuild)
+   69636e5e91123d7f021abe4f969763821b4ae66da3ed96a171150986ac739b29  build/eco/goatfish_rnm.def (release run signoff-fifth, 934bb88)
+
+So the sign-off of release 1.1 stands for the start of the ECO. By the flow's extraction the base
+reads SS setup +4.1 ps and FF hold +13.4 ps.
+
+The patched RTL synthesizes to 92,523 cells against the base's 92,206. Its cones of the 160 changed
+registers hold 580 cells once the nets that the routed netlist already carries are taken from there.
+Reusing also the nets of the old cones (the old adders) gave 378 cells, but then the saturation came
+after the old ripple adder, and the repair on placement estimates ended at -39.5 ps on
+``fold_q[24]``. The old cones held 717 cells, of which 681 drove nothing but the changed registers
+and were removed.
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Router markers
+     - SS setup by the flow's extraction
+   * - 1
+     - new cells at the mean of their pins, D pins weighted 4
+     - 1,579 after the first route, about 110 after the second, stopped
+     - not reached
+   * - 2
+     - new cells out of the base route's congested gcells (widened 1.5 um) and padded a site
+     - 3,035 in the second route, stopped
+     - not reached
+   * - 3
+     - each new cell drawn to the registers that it feeds
+     - 0
+     - -150.2 ps
+   * - 4
+     - the patch timed on global routes, then the base SPEF read again
+     - 0
+     - -202.2 ps
+   * - 5
+     - shared start nets part their new loads behind a buffer, the patch timed on placement estimates
+     - 0
+     - -70.8 ps
+   * - 6
+     - the patch timed on global routes alone
+     - 0
+     - +4.1 ps (an untouched path of the base)
+
+Trials 1 and 2 packed the cells of the upper counter bits into the densest part of the south edge,
+around (110 to 130, 20 to 40) um, where the base route's global route already had 12 gcells over
+capacity. Those cells fed registers at x = 150 to 177 um but sat up to 70 um west of them, drawn by
+their other inputs. Every marker of trial 1 lay in that place, and two thirds were between start
+nets that the router had to move. Keeping the cells out of the congested gcells alone did not help.
+Drawing each cell to the registers that it feeds put the new cells where the old cones had been
+(183 of them in the 10 um square at (80, 20) um, where 185 old cells were removed), and the route
+closed.
+
+Trials 3 to 5 failed on timing that the repair had not seen:
+
+* In trial 3 the new nets had no parasitics during the repair, so it saw the ECO meet timing.
+  Extraction then read -150.2 ps on the FOLD_CONST carry chain.
+* In trial 4 the base SPEF, read after the global-route estimates, gave every start net whose pins
+  had changed its old wire again. An INVx1 of the base, ``rebuffer9397`` on the constant table's
+  write enable, then drove the new loads as well with 531 ps of slew, and 371 endpoints of the
+  constant table missed setup, the worst by 202.2 ps.
+* Trial 5 gave those loads a buffer of their own beside each of the 81 shared drivers, and timed on
+  placement estimates, which read +58.1 ps after the repair where extraction read -70.8 ps on the
+  same carry chain (``fold_q[77]``).
+
+Trial 6 times the patch on the global routes of its own nets, which are all the nets of the new
+paths. The start nets that the patch left alone read short there, but the repair does not touch
+them. The repair started from -239.8 ps and ended with every new path at least 20 ps above its
+target on the estimates.
+
+.. code-block:: text
+
+   eco_counters: 580 cells added, 0 of them ties
+   eco_counters: 681 dead cells of the old cones removed
+   eco_counters: 81 shared start nets give their new loads a buffer of their own
+   eco_counters: patched: SS setup WNS -239.8 ps, TNS -10690.3 ps
+   eco_counters: 704 cells added, 681 removed, 0 start cells moved or resized; wires of 256 start nets dropped
+   finish: 0 markers left by the detailed router
+   finish: SS setup WNS 4.1 ps, TNS 0.0 ps; hold WNS 34.9 ps, TNS 0.0 ps
+   finish: FF setup WNS 205.0 ps, TNS 0.0 ps; hold WNS 13.4 ps, TNS 0.0 ps
+
+Sign-off's frozen check on the layout of trial 5 (``--only frozen``) found the ports, pins, pin
+order, outline and clock tree unchanged, and 681 start cells removed, which are exactly those of
+``route/removed_cells.txt``. It counted 665 cells added and 3,503 nets rerouted. The detailed router moves the wires of
+neighbours in its windows, so the rerouted nets are about three and a half times the 1,000 or so
+that the patch makes or changes.
+
+What was not run
+----------------
+
+The trials were judged by the flow's own extraction, which reads setup about 30 ps worse than
+sign-off (run record ``extraction-compare``). Sign-off of the ECO is in run record
+``signoff-counters``.
