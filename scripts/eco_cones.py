@@ -5,7 +5,7 @@
 # data file for the layout stage that puts them into the routed database. A net of the new cone that
 # the routed netlist already carries is not built again: both netlists are simulated from the same random
 # register, port and SRAM values, and a new net whose values equal those of a routed net is taken from
-# there. The cone stops at such nets, so only the logic that really changed is added. Equal values are
+# there. A net that reads constant is taken only from a tie. The cone stops at such nets, so only the logic that really changed is added. Equal values are
 # no proof; the ECO's netlist is proved equal to the patched RTL afterwards.
 
 import argparse
@@ -16,7 +16,9 @@ import sys
 
 from netlist import Netlist, NetlistError
 
-PATTERN_BITS = 4096
+BLOCK_BITS = 512
+BLOCKS = [("or", 1), ("or", 1), ("or", 3), ("and", 3), ("or", 5), ("and", 5), ("or", 8), ("and", 8)]
+PATTERN_BITS = BLOCK_BITS * len(BLOCKS)
 REGISTER_SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
 
 
@@ -146,9 +148,22 @@ class Simulation:
         self.functions = {}
         self._run(label)
 
+    # Each source takes eight blocks of 512 patterns: two even, and six in which a bit is mostly 1 or
+    # mostly 0 (the OR or AND of 3, 5 and 8 even words). Even patterns alone hardly ever set a counter's
+    # upper 16 bits all to 1, and the first cones taken from them missed every saturation.
     @staticmethod
     def key_value(key):
-        return random.Random(key).getrandbits(PATTERN_BITS)
+        source = random.Random(key)
+        value = 0
+        for block, (kind, words) in enumerate(BLOCKS):
+            word = source.getrandbits(BLOCK_BITS)
+            for extra in range(words - 1):
+                if kind == "or":
+                    word |= source.getrandbits(BLOCK_BITS)
+                else:
+                    word &= source.getrandbits(BLOCK_BITS)
+            value |= word << (block * BLOCK_BITS)
+        return value
 
     def is_state(self, instance):
         cell = self.netlist.cells[instance]
@@ -344,7 +359,9 @@ def main():
                 sys.exit(f"eco_cones: FAIL: {key} of the new netlist is not in the routed one")
             boundary[net] = reference(matches[0])
             return
-        if value in by_value:
+        constant = value in (0, new_values.mask)
+        tied = any(new.cells[driver].startswith("TIE") for driver, pin in new.drivers.get(net, []))
+        if value in by_value and (tied or not constant):
             boundary[net] = reference(by_value[value][1])
             return
         drivers = new.drivers.get(net, [])
