@@ -299,7 +299,7 @@
        ecc_lap(6'd50, 0);
        check_free_count("ahb");
      endtask
-@@ -2419,6 +2462,599 @@
+@@ -2419,6 +2462,631 @@
        $display("fabric reset during a write ... ok");
      endtask
  
@@ -793,7 +793,28 @@
 +        fail("fabric reset across counter writes: the sweep did not reach both outcomes");
 +    endtask
 +
-+    // core reset while the counters near the top count and a counter write crosses
++    // A counter write whose address phase comes lead fabric edges after core_rst_n falls gets
++    // ERROR, also while the fabric half still sees the core ready.
++    task automatic write_as_core_reset_falls(int lead);
++      logic [11:0] addresses [$];
++      logic [31:0] values [$];
++      int statuses [$];
++      addresses.push_back(counter_address(1));
++      values.push_back(32'h0BAD_0000 + 32'(lead));
++      @(posedge bus.fabric_clk);
++      #0.3;
++      assert_core_reset();
++      repeat (lead - 1) @(posedge bus.fabric_clk);
++      ahb_burst(1, addresses, values, 3'd2, 1, values, statuses);
++      if (statuses[0] != AHB_ERROR)
++        fail($sformatf("counter write %0d fabric edges after core_rst_n fell gave %s", lead, status_name(statuses[0])));
++      run_cycles(4);
++      #(core_half_ns * 0.4);
++      bus.core_rst_n = 1'b1;
++      wait_core_live();
++    endtask
++
++    // core reset while the counters near the top count and counter writes cross
 +    task automatic core_reset_while_counting();
 +      logic [11:0] addresses [$];
 +      logic [31:0] values [$];
@@ -804,23 +825,32 @@
 +        preset_counter(counter, COUNTER_TOP - 5);
 +      set_traffic(MIX_IDIOMS, 0, 100, 0);
 +      run_cycles(40);
++
++      // Assert the reset just after the first of two writes is answered. The second still waits
++      // for the first acknowledge to fall, so that it must end with ERROR.
++      addresses = '{counter_address(2), counter_address(3)};
++      values = '{32'h1234_5678, 32'h9ABC_DEF0};
 +      fork
-+        ahb_access(1, counter_address(2), 32'h1234_5678, 3'd2, value, status);
++        ahb_burst(1, addresses, values, 3'd2, 0, values, statuses);
 +        begin
-+          @(posedge bus.fabric_clk);
-+          #(3 * 2 * fabric_half_ns + 0.3);
++          repeat (3) @(posedge bus.fabric_clk);
++          while (!bus.ahb_hreadyout)
++            @(posedge bus.fabric_clk);
++          #0.3;
 +          assert_core_reset();
 +        end
 +      join
-+      $display("  write crossing at the core reset: %s", status_name(status));
++      if (statuses[0] != AHB_OKAY || statuses[1] != AHB_ERROR)
++        fail($sformatf("writes across the core reset gave %s and %s, expected OKAY and ERROR",
++                       status_name(statuses[0]), status_name(statuses[1])));
 +      run_cycles(6);
 +      #(core_half_ns * 0.4);
 +      bus.core_rst_n = 1'b1;
 +
 +      // the reset ends at the second rising edge, the core then initializes
 +      repeat (2) @(posedge bus.core_clk);
-+      addresses.push_back(counter_address(0));
-+      values.push_back(32'h0BAD_0001);
++      addresses = '{counter_address(0)};
++      values = '{32'h0BAD_0001};
 +      ahb_burst(1, addresses, values, 3'd2, 1, values, statuses);
 +      if (statuses[0] != AHB_ERROR)
 +        fail($sformatf("counter write in the first cycle after the core reset gave %s", status_name(statuses[0])));
@@ -883,7 +913,7 @@
 +      preset_counter(4, 32'h0000_0200);
 +      ecc_lap(6'd12, 1);
 +      $display("  ECC_COUNT: stops at the top, counts again after a write");
-+      ecc_write_sweep(2, 6'd33, 16);
++      ecc_write_sweep(1, 6'd20, 16);
 +
 +      // writes against renames
 +      retire_enable = 1;
@@ -891,7 +921,9 @@
 +      counter_fabric_reset_sweep(10, 1.7);
 +      expect_counters("after the sweeps");
 +
-+      // core reset alone
++      // core reset alone, as a write starts and while the counters count
++      for (int lead = 1; lead <= 3; lead++)
++        write_as_core_reset_falls(lead);
 +      core_reset_while_counting();
 +      check_free_count("counters");
 +    endtask
@@ -899,7 +931,7 @@
      // replay of the model's cases
      task automatic replay_case(string name);
        int records;
-@@ -2436,6 +3072,8 @@
+@@ -2436,6 +3104,8 @@
        records = case_stimulus[0][47:32];
        expected = case_expect[0][47:32];
        core_reset(5 * 2 * core_half_ns);
@@ -908,7 +940,7 @@
        cases_mode = 1;
        case_expect_index = 1;
        decode_directed = 1;
-@@ -2476,17 +3114,25 @@
+@@ -2476,17 +3146,25 @@
              if (predict_write_error(word[11:0]) != word[44])
                fail($sformatf("case %s record %0d: the scoreboard and the case disagree on ERROR", name, index));
              register_write(word[11:0], word[43:12], $sformatf("case %s record %0d", name, index));
@@ -936,7 +968,7 @@
            end
            KIND_END: begin
              wait_quiet(0);
-@@ -2585,6 +3231,7 @@
+@@ -2585,6 +3263,7 @@
          "workload": run_workload();
          "review": run_review();
          "cases": run_cases();
