@@ -638,7 +638,7 @@ counters-equiv: $(COUNTERS_DB)
 	$(MAKE) --no-print-directory equiv NETLIST=$(COUNTERS)/$(TOP).v EQUIV_RTL="$(counters_rtl)" \
 	    EQUIV_SYNTH=$(COUNTERS)/synth
 
-# The own checks of the routed layout, scan and reset on the ECO, its paths into the counters and its proof
+# The own checks of the routed layout, scan and reset on the ECO, its frozen table and its paths into the counters
 .PHONY: counters-checks
 counters-checks: $(COUNTERS)/$(TOP).gds
 	@status=0; \
@@ -647,17 +647,18 @@ counters-checks: $(COUNTERS)/$(TOP).gds
 	  $(MAKE) --no-print-directory $$check SIGNOFF_STAGE=counters NETLIST=$(COUNTERS)/$(TOP).v \
 	      XPROP_RTL="$(counters_rtl)" || { status=1; echo "counters-checks: $$check failed"; }; \
 	done; \
-	for check in check-counters-frozen counters-report counters-equiv; do \
+	for check in check-counters-frozen counters-report; do \
 	  echo "counters-checks: make $$check"; \
 	  $(MAKE) --no-print-directory $$check || { status=1; echo "counters-checks: $$check failed"; }; \
 	done; \
 	exit $$status
 
-# the own checks, then the ECO's sign-off
+# the own checks and the proof, then the ECO's sign-off
 COUNTERS_SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)_counters
 signoff-counters: $(COUNTERS)/$(TOP).gds
 	@status=0; \
 	$(MAKE) --no-print-directory counters-checks || status=1; \
+	$(MAKE) --no-print-directory counters-equiv || { status=1; echo "signoff-counters: counters-equiv failed"; }; \
 	signoff run signoff/$(TOP)_counters.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --record \
 	    --out $(COUNTERS_SIGNOFF_OUT) || status=1; \
 	exit $$status

@@ -89,6 +89,7 @@ step counters make counters
 step counters_frozen_bad make check-counters-frozen-bad
 step counters_frozen signoff run signoff/goatfish_rnm_counters.toml --only frozen --out build/signoff/ci_counters_frozen
 step counters_checks make counters-checks
+step counters_equiv make counters-equiv
 
 echo "ci: listed misses: ${misses[*]:-none}"
 echo "ci: failed steps: ${failures[*]:-none}"

@@ -91,10 +91,11 @@ to = ["u_ahb_fabric.hrdata_q", "u_ahb_fabric.error_first_q", "u_ahb_fabric.hread
 reason = "held steady while the acknowledge is high, and taken by the fabric half only on the synchronized acknowledge"
 
 
-# ECO targets. No start cell moves or changes size. The new cones hold 580 cells and take 81 buffers
-# that part their loads from shared start nets; the ceiling leaves 40% more for the timing repair.
-# They make or change about 1,000 nets, and the detailed router also moves the wires of neighbouring
-# nets in its windows, counted here as up to four times as many again.
+# ECO targets. No start cell moves or changes size. The new cones hold 707 cells and take about 80
+# buffers that part their loads from shared start nets; the ceiling on added cells leaves half as much
+# again for the timing and hold repair of the new paths. The ECO makes or changes about 1,100 nets, and
+# the detailed router also moves the wires of neighbouring nets in its windows, counted here as up to
+# four times as many again.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -105,8 +106,8 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 950
+max = 1200
 
 [[goal]]
 figure = "nets_rerouted"
-max = 5000
+max = 5500
