@@ -195,3 +195,48 @@ Each run that decided something has a record in this folder. Figures are at SS u
      - route stage: 715 tracks on 634 edges, 644 on 610 after repair, 9% of the die above what detailed routing can fill (record ``route-congestion``)
      - 0 router markers; sign-off's routing check 0 violations; no judged DRC marker in 106 of 529 windows
      - 14,981 + 7,960 placed
+   * - ``eco-counters``, base rebuilt (release 1.1)
+     - c70c91f
+     - clean build folder: ``make eco``; routed DEF checksum equal to ``signoff-fifth``'s
+     - +4.1 (flow)
+     - 0
+     - +13.4 (FF, flow)
+     - route stage: 715 tracks on 634 edges, 644 on 610 after repair
+     - 0 router markers
+     - 14,981 + 7,960 placed
+   * - ``eco-counters``, trials 1 and 2 (record ``eco-counters``)
+     - work tree
+     - counters ECO through detailed routing, stopped
+     - not reached
+     - -
+     - -
+     - incremental route of the ECO (no count printed)
+     - 1,579 markers after the first route of trial 1, about 110 after its second; 3,035 in the second route of trial 2
+     - -
+   * - ``eco-counters``, trials 3 to 5
+     - work tree
+     - counters ECO, routed and extracted
+     - -150.2, -202.2, -70.8 (flow)
+     - -3.57, -25.33, -0.25 (flow)
+     - +13.4, +13.3, +13.3 (FF, flow)
+     - incremental route of the ECO (no count printed)
+     - 0 router markers
+     - -
+   * - ``eco-counters``, trial 6
+     - d96275d
+     - counters ECO, routed, extracted, own checks; its netlist not equal to the RTL (18 counter bits)
+     - +4.1 (flow)
+     - 0
+     - +13.4 (FF, flow)
+     - incremental route of the ECO (no count printed)
+     - 0 router markers
+     - 704 cells added, 681 removed
+   * - ``eco-counters``, cones matched on biased patterns
+     - 776ed6c
+     - counters ECO, routed, extracted, own checks, proof of equality with the patched RTL
+     - +4.1 (flow; +54.0 into the counters)
+     - 0
+     - +13.3 (FF, flow; +15.8 into the counters)
+     - incremental route of the ECO (no count printed)
+     - 0 router markers
+     - 1,040 cells added, 681 removed
