@@ -7,13 +7,14 @@ folder (``make eco THREADS=8``), and its routed DEF equals release 1.1's byte fo
 776ed6c (the cones matched on biased patterns), the own checks ran with ``make counters-checks`` and
 ``make counters-equiv``, and ``signoff run signoff/goatfish_rnm_counters.toml -D build=build -j 3
 --record`` judged the result. The testbench patch of commit fc230a4 and the goals of commit 1b81f12
-were in place, and no later commit changes a layout input. When this record was written the run had passed every check that it had finished (below) and was still running drc, clocks, the SDC checks (sdc, constrained, exceptions), mutants and goals; their results follow in this record once the run ends.
+were in place, and no later commit changes a layout input. The verdict is **SIGNOFF PASS**: 29 checks pass and none fails. The run took 179 minutes with ``-j 3``, beside the clean-clone CI run, and wrote its figures to ``runs/signoff.csv``.
 
 Sign-off
 --------
 
 .. code-block:: text
 
+   SIGNOFF PASS goatfish_rnm_counters: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  lock         1 of 1 items passed, 0 s
    PASS  size         2 of 2 items passed, 75 s
@@ -38,6 +39,23 @@ Sign-off
    PASS  rtl          7 of 7 items passed, 6984 s
    PASS  ir           2 of 2 items passed, 7126 s
    PASS  gatesim      24 of 24 items passed, 7878 s
+   PASS  exceptions   3 of 3 items passed, 10524 s
+   PASS  clocks       16 of 16 items passed, 10525 s
+   PASS  constrained  19 of 19 items passed, 10526 s
+   PASS  drc          3 of 3 items passed, 10532 s
+   PASS  sdc          23 of 23 items passed, 10535 s
+   PASS  mutants      2 of 2 items passed, 10692 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: synth_cells=92499 die_area_um2=49497 cell_area_um2=16390 power_mw=241.26 setup_slack_ns=0.034581
+            hold_slack_ns=0.011568 cells_added=1040 cells_removed=681 cells_resized=0 cells_moved=0 nets_rerouted=3774
+   slack: setup +34.6 ps (func, SS, map-table entry 30 to the dispatch buffer, release 1.1's own path), hold +11.6 ps (FF)
+   clocks: port skew core_clk 15.1 ps at SS (at most 43.5), clock slew 29.7 ps at TT (at most 60)
+   ir: drop/VDD 1.84 %, drop/VSS 1.75 % (at most 3; estimates)
+   mutants: 29 of 30 (96.7 %) and control 20 of 20; coverage: lines 996 of 996, branches 338 of 338
+   goals: cells_moved 0 (at most 0), cells_resized 0 (at most 0), cells_added 1040 (at most 1200), nets_rerouted 3774 (at most 5500)
 
 Sign-off's frozen check compares the ECO with the base ECO stage's routed DEF. Ports, pins, pin order,
 outline and clock tree are unchanged, and the placement differs only in the 681 cells of the old cones

@@ -14,3 +14,18 @@ goatfish_rnm,setup_slack_ns,0.034561
 goatfish_rnm,synth_cells,92182
 goatfish_rnm,timed_endpoints,66036
 goatfish_rnm,wire_length_um,1.32523e+06
+goatfish_rnm_counters,bench_cycles,4033
+goatfish_rnm_counters,bench_throughput_pct,100
+goatfish_rnm_counters,cell_area_um2,16390.5
+goatfish_rnm_counters,core_area_um2,48540.9
+goatfish_rnm_counters,die_area_um2,49497.4
+goatfish_rnm_counters,excepted_endpoints,340
+goatfish_rnm_counters,exceptions,18
+goatfish_rnm_counters,hold_slack_ns,0.011568
+goatfish_rnm_counters,max_delays_ns,0.87
+goatfish_rnm_counters,period_ns,0.87
+goatfish_rnm_counters,power_mw,241.256
+goatfish_rnm_counters,setup_slack_ns,0.034581
+goatfish_rnm_counters,synth_cells,92499
+goatfish_rnm_counters,timed_endpoints,66036
+goatfish_rnm_counters,wire_length_um,1.33554e+06
