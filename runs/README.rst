@@ -240,3 +240,12 @@ Each run that decided something has a record in this folder. Figures are at SS u
      - incremental route of the ECO (no count printed)
      - 0 router markers
      - 1,040 cells added, 681 removed
+   * - ``signoff-counters`` (release 1.2)
+     - 776ed6c
+     - counters ECO on the rebuilt base: own checks, proof, whole sign-off (SIGNOFF PASS, 29 checks)
+     - +4.1 (flow), +34.6 (sign-off)
+     - 0
+     - +13.3 (FF, flow), +11.6 (sign-off)
+     - incremental route of the ECO (no count printed); route stage as ``signoff-fifth``
+     - 0 router markers; sign-off's routing check 0 violations; no judged DRC marker
+     - 16,390 + 7,960 placed (sign-off)

@@ -157,4 +157,4 @@ What was not run
 
 The trials were judged by the flow's own extraction, which reads setup about 30 ps worse than
 sign-off (run record ``extraction-compare``). Sign-off of the ECO is in run record
-``signoff-counters``. The frozen check was run on trial 5 only, before the matching was mended.
+``signoff-counters``, whose frozen check passes on the final layout. The frozen check was also run on trial 5, before the matching was mended.
