@@ -195,6 +195,15 @@ Each run that decided something has a record in this folder. Figures are at SS u
      - route stage: 715 tracks on 634 edges, 644 on 610 after repair, 9% of the die above what detailed routing can fill (record ``route-congestion``)
      - 0 router markers; sign-off's routing check 0 violations; no judged DRC marker in 106 of 529 windows
      - 14,981 + 7,960 placed
+   * - ``route-congestion``, ``eco-hold``, ``extraction-compare`` (analyses of ``signoff-fifth``)
+     - 934bb88
+     - the release run's route, final and ECO databases read again; one hold and one setup path timed in the flow and on sign-off's parasitics; no layout changed
+     - +4.1 (flow), +34.1 (flow's timer on sign-off's parasitics), +34.6 (sign-off)
+     - 0
+     - +13.4 (FF, flow), +11.5 (flow's timer on sign-off's parasitics), +11.6 (sign-off)
+     - tightest 127% near (50, 144) um first, 144% near (49, 81) um after repair; M6 the only horizontal layer over both
+     - -
+     - -
    * - ``eco-counters``, base rebuilt (release 1.1)
      - c70c91f
      - clean build folder: ``make eco``; routed DEF checksum equal to ``signoff-fifth``'s
