@@ -262,13 +262,13 @@ $(BUILD)/%/$(TOP).gds: $(call hashed,$(BUILD)/%/$(TOP).odb flow/gds.py $(TECH7_L
 	    $(LAYOUT_LEFS:%=--lef %) $(CELL_GDS:%=--gds %) 2>&1 | tee $(@D)/gds.log
 
 # ---------------------------------------------------------------- hand-off views
-# Views for the chip of the stage that sign-off reads (VIEWS_FROM, the ECO by default), in build/views.
+# Views for the chip of the released stage (VIEWS_FROM, the spares ECO of release 1.3 by default), in build/views.
 # Each rule depends on the checksums of its inputs, so that a view is written again only when the
 # content of one of them changes.
 
 .PHONY: check-views check-views-bad
 
-VIEWS_FROM ?= eco
+VIEWS_FROM ?= spares
 export VIEWS_FROM
 VIEWS_SRC := $(BUILD)/$(VIEWS_FROM)
 VIEWS_DIR := $(BUILD)/views
@@ -484,9 +484,12 @@ XPROP_RTL ?= $(RTL_FILES)
 XPROP_SOURCES = --rtl $(XPROP_RTL) --rtl-cell tb/cells/ICGx1_ASAP7_75t_L.sv $(SRAMS:%=--macro macros/%.sv) \
                 --bench tests/xprop_tb.sv --rtl-sim '$(CHECK_RTL_SIM)'
 
+# Scan flops matching SCAN_SPARES are spares, which must stay off the chains.
+SCAN_SPARES ?=
 check-scan:
 	mkdir -p $(BUILD)/check_scan
 	python3 scripts/check_scan.py $(NETLIST) --cells $(CELL_MODELS) $(SRAMS:%=--macro macros/%.sv) \
+	    $(if $(SCAN_SPARES),--spare '$(SCAN_SPARES)') \
 	    --sim '$(CHECK_GATE_SIM)' --work $(BUILD)/check_scan 2>&1 | tee $(BUILD)/check_scan/check_scan.log
 
 check-scan-bad:
@@ -512,17 +515,36 @@ check-xprop-bad:
 include tools/equiv.mk
 
 # ---------------------------------------------------------------- sign-off
-# make signoff builds the routed GDS from the committed files, runs the project's own checks on it
-# and then the sign-off command, and fails if any of them fails. It runs outside CI.
+# make signoff builds release 1.3 from the committed files: the base layout (release 1.1), the counters
+# ECO (release 1.2) and the spares ECO on it. It checks that the routed DEF of each earlier release is
+# the released one byte for byte (runs/releases.sha256), runs the project's own checks and the proof on
+# release 1.3, and then the sign-off command, and fails if any of them fails. It runs outside CI.
+# signoff-base and signoff-counters judge releases 1.1 and 1.2 on their own.
 OWN_CHECKS := check-route check-route-notch check-floorplan-routed check-stack check-slvt check-clock check-scan check-xprop equiv
 SIGNOFF_JOBS ?= 4
 
-.PHONY: signoff
-signoff: $(SO_GDS)
+.PHONY: signoff signoff-base check-releases check-releases-bad
+signoff: $(BUILD)/spares/$(TOP).gds
+	@status=0; \
+	$(MAKE) --no-print-directory check-releases || { status=1; echo "signoff: check-releases failed"; }; \
+	$(MAKE) --no-print-directory signoff-spares || status=1; \
+	exit $$status
+
+# The routed DEF of releases 1.1 and 1.2, each equal to the released one
+check-releases: $(ECO_DB) $(BUILD)/counters/$(TOP).odb
+	sha256sum -c runs/releases.sha256
+
+# A checksum that no file has must fail the comparison.
+check-releases-bad:
+	if sha256sum -c tests/cases/releases_bad.sha256; then echo "releases_bad: the bad case passed"; exit 1; fi
+	@echo "releases_bad: the comparison failed on the wrong checksum"
+
+# release 1.1: the base layout's own checks and sign-off
+signoff-base: $(SO_GDS)
 	@status=0; \
 	for check in $(OWN_CHECKS); do \
-	  echo "signoff: make $$check"; \
-	  $(MAKE) --no-print-directory $$check NETLIST=$(SO_DIR)/$(TOP).v || { status=1; echo "signoff: $$check failed"; }; \
+	  echo "signoff-base: make $$check"; \
+	  $(MAKE) --no-print-directory $$check NETLIST=$(SO_DIR)/$(TOP).v || { status=1; echo "signoff-base: $$check failed"; }; \
 	done; \
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) -D stage=$(SIGNOFF_STAGE) -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/$(TOP) || status=1; \
 	exit $$status
@@ -661,6 +683,130 @@ signoff-counters: $(COUNTERS)/$(TOP).gds
 	$(MAKE) --no-print-directory counters-equiv || { status=1; echo "signoff-counters: counters-equiv failed"; }; \
 	signoff run signoff/$(TOP)_counters.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --record \
 	    --out $(COUNTERS_SIGNOFF_OUT) || status=1; \
+	exit $$status
+
+# ---------------------------------------------------------------- release 1.3: spares and decoupling fill
+# Clusters of spare cells and DECAP fill on the counters ECO's routed database, which stays as it is
+# apart from the filler cells (build/spares). Only the spares' tie nets are routed. The sources are
+# release 1.2's patched copy. signoff/goatfish_rnm_spares.toml judges the result against the same limits.
+
+.PHONY: spares
+
+SPARES := $(BUILD)/spares
+SPARES_ROUTE_DB := $(SPARES)/route/$(TOP).odb
+SPARES_DB := $(SPARES)/$(TOP).odb
+PNR_DIR += $(SPARES)
+
+# Distance within which every standard cell has a spare of each kind, and the pitch of the cluster grid
+# that gives it (specification, section ECO readiness).
+export SPARE_DISTANCE := 25
+export SPARE_PITCH := 22
+
+# Spares of one cluster, as LVT master and count
+export SPARE_MIX := INVx2=2 BUFx2=1 BUFx4=1 NAND2x1=2 NOR2x1=2 AOI21x1=1 OAI21x1=1 AOI22x1=1 OAI22x1=1 \
+                    XOR2x2=1 XNOR2x2=1 SDFHx1=1 TIEHIx1=1
+
+# the two settings, in a file rewritten only when they change
+.PHONY: spare-settings
+$(SPARES)/settings.txt: spare-settings
+	@mkdir -p $(@D)
+	@echo "SPARE_DISTANCE=$(SPARE_DISTANCE) SPARE_PITCH=$(SPARE_PITCH) SPARE_MIX=$(SPARE_MIX)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "spares: settings changed"; fi
+
+spares: $(SPARES_DB) $(SPARES)/$(TOP).gds
+
+# The figures of the spare distance: setup slack at every standard-cell output of release 1.2 and the
+# delay that a fix through a spare adds, from the kit's Liberty and the wire settings
+.PHONY: spare-distance
+spare-distance: $(COUNTERS_DB)
+	mkdir -p $(SPARES)
+	SLACK_DB=$(COUNTERS_DB) SLACK_SPEF=$(COUNTERS)/$(TOP).spef SLACK_OUTPUT=$(SPARES)/slacks.txt \
+	    $(PNR) scripts/spare_slack.tcl 2>&1 | tee $(SPARES)/spare_slack.log
+	python3 scripts/spare_distance.py --lib $(LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
+	    --rc $(TECH7_DIR)/setRC.tcl --slacks $(SPARES)/slacks.txt --margin $(ECO_SETUP_MARGIN) 2>&1 \
+	    | tee $(SPARES)/spare_distance.log
+
+$(SPARES_ROUTE_DB): $(call hashed,$(COUNTERS_DB) $(SDC_FILE) flow/setup.tcl flow/eco_spares.tcl) $(SPARES)/settings.txt
+	mkdir -p $(@D)
+	$(PNR) flow/eco_spares.tcl 2>&1 | tee $(@D)/eco_spares.log
+
+$(SPARES)/route/routed.def: $(call hashed,$(SPARES_ROUTE_DB) flow/detail_route.tcl)
+	ROUTE_DIR=$(@D) $(DROUTE) flow/detail_route.tcl 2>&1 | tee $(@D)/detail_route.log
+
+$(SPARES_DB): $(call hashed,$(SPARES)/route/routed.def $(SDC_FILE) flow/setup.tcl flow/finish.tcl)
+	ROUTE_DIR=$(SPARES)/route STAGE=spares $(PNR) flow/finish.tcl 2>&1 | tee $(@D)/finish.log
+
+# The ECO's [frozen] table is committed as signoff/goatfish_rnm_spares_frozen.toml. spares-frozen writes it
+# again from the layouts, and check-spares-frozen fails when the committed table differs or when a start
+# cell moved, changed or went.
+SPARES_FROZEN := signoff/$(TOP)_spares_frozen.toml
+SPARES_FROZEN_ARGS = --spares --start $(COUNTERS)/$(TOP).def --final $(SPARES)/$(TOP).def \
+                     --start-name '$$build/counters/$(TOP).def'
+.PHONY: spares-frozen check-spares-frozen check-spares check-spares-bad spares-equiv spares-checks signoff-spares
+spares-frozen: $(SPARES_DB)
+	python3 scripts/eco_frozen.py $(SPARES_FROZEN_ARGS) --output $(SPARES_FROZEN)
+
+check-spares-frozen: $(SPARES_DB)
+	python3 scripts/eco_frozen.py $(SPARES_FROZEN_ARGS) --output $(SPARES)/frozen.toml
+	diff $(SPARES_FROZEN) $(SPARES)/frozen.toml
+	@echo "check-spares-frozen: the committed table is the layouts' own"
+
+# Every standard cell within SPARE_DISTANCE of a spare of each kind, and every spare tied, open, LVT and
+# reachable, each spare within SPARE_DISTANCE of its cluster's point
+SPARE_KINDS = $(foreach entry,$(SPARE_MIX),--kind $(word 1,$(subst =, ,$(entry)))_ASAP7_75t_L=$(word 2,$(subst =, ,$(entry))))
+CHECK_SPARES = python3 scripts/check_spares.py $(LAYOUT_LEFS:%=--lef %) --distance $(SPARE_DISTANCE) \
+               --spread $(SPARE_DISTANCE) $(SPARE_KINDS)
+check-spares: $(SPARES_DB)
+	$(CHECK_SPARES) $(SPARES)/$(TOP).def 2>&1 | tee $(SPARES)/check_spares.log
+
+# The bad case breaks each rule once; the bad scan netlist puts a spare flop on a chain.
+check-spares-bad:
+	mkdir -p $(BUILD)/check_bad
+	python3 tests/cases/spares_bad_def.py $(BUILD)/check_bad/spares_bad.def
+	$(call expect_failures,spares_bad,$(CHECK_SPARES) $(BUILD)/check_bad/spares_bad.def)
+	python3 tests/cases/spares_bad_scan_netlist.py $(BUILD)/check_bad/spares_bad_scan.v
+	$(call expect_failures,spares_bad_scan,python3 scripts/check_scan.py $(BUILD)/check_bad/spares_bad_scan.v \
+	    --cells $(CELL_MODELS) --sim '$(CHECK_GATE_SIM)' --work $(BUILD)/check_bad/spares_bad_scan --spare 'spare_*')
+
+# Setup and hold of the spares ECO's sign-off within the record's 2% of release 1.2's
+COMPARE_TIMING = python3 scripts/compare_timing.py --record runs/signoff.csv --reference $(TOP)_counters \
+                 --figure setup_slack_ns --figure hold_slack_ns
+.PHONY: check-spares-timing check-spares-timing-bad
+check-spares-timing:
+	$(COMPARE_TIMING) --report $(SPARES_SIGNOFF_OUT)/report.json
+
+check-spares-timing-bad:
+	mkdir -p $(BUILD)/check_bad
+	$(call expect_failures,timing_bad,$(COMPARE_TIMING) --report tests/cases/timing_bad_report.json)
+
+# proof of the spares netlist against release 1.2's patched RTL, with its synthesis as hints
+spares-equiv: $(SPARES_DB)
+	$(MAKE) --no-print-directory equiv NETLIST=$(SPARES)/$(TOP).v EQUIV_RTL="$(counters_rtl)" \
+	    EQUIV_SYNTH=$(COUNTERS)/synth
+
+# The own checks of the routed layout, scan and reset on the spares ECO, its frozen table and the spares
+spares-checks: $(SPARES)/$(TOP).gds
+	@status=0; \
+	for check in $(filter-out equiv,$(OWN_CHECKS)); do \
+	  echo "spares-checks: make $$check"; \
+	  $(MAKE) --no-print-directory $$check SIGNOFF_STAGE=spares NETLIST=$(SPARES)/$(TOP).v \
+	      XPROP_RTL="$(counters_rtl)" SCAN_SPARES='spare_*' || { status=1; echo "spares-checks: $$check failed"; }; \
+	done; \
+	for check in check-spares-frozen check-spares; do \
+	  echo "spares-checks: make $$check"; \
+	  $(MAKE) --no-print-directory $$check || { status=1; echo "spares-checks: $$check failed"; }; \
+	done; \
+	exit $$status
+
+# the own checks and the proof, then the ECO's sign-off
+SPARES_SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)_spares
+signoff-spares: $(SPARES)/$(TOP).gds
+	@status=0; \
+	$(MAKE) --no-print-directory spares-checks || status=1; \
+	$(MAKE) --no-print-directory spares-equiv || { status=1; echo "signoff-spares: spares-equiv failed"; }; \
+	signoff run signoff/$(TOP)_spares.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --record \
+	    --out $(SPARES_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory check-spares-timing || { status=1; echo "signoff-spares: check-spares-timing failed"; }; \
 	exit $$status
 
 # ---------------------------------------------------------------- housekeeping
