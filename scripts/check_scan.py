@@ -79,7 +79,7 @@ def synchronizer_stage(name):
     return "first_stage" in name or any(fnmatch.fnmatch(part, "u_*sync*") for part in parts[:-1])
 
 
-def trace(netlist):
+def trace(netlist, spare_pattern=None):
     netlist.input_bits = {net: bit for bit, net in netlist.port_nets("input").items()}
     netlist.scan_outputs = {}
     for bit, net in netlist.port_nets("output").items():
@@ -93,6 +93,10 @@ def trace(netlist):
         return None
 
     flops = sorted(name for name, cell in netlist.cells.items() if SCAN_CELLS.match(cell))
+    spares = []
+    if spare_pattern:
+        spares = [flop for flop in flops if fnmatch.fnmatch(flop, spare_pattern)]
+        flops = sorted(set(flops) - set(spares))
     say(f"{len(flops)} scan flops in {netlist.module}")
 
     # clock and scan enable of every scan flop
@@ -109,6 +113,11 @@ def trace(netlist):
     unknown = [flop for flop in flops if clocks[flop].startswith("unknown")]
     if unknown:
         fail("clock", f"{len(unknown)} scan flops have no traced clock, first {unknown[0]}")
+    spare_ports = {}
+    for flop in spares:
+        port, _inversions = source(netlist, netlist.net(flop, "CLK"))
+        spare_ports[flop] = port
+        clocks[flop] = port if port in ("core_clk", "fabric_clk") else f"unknown ({port})"
 
     # Walk each chain from scan_in to scan_out.
     chains = []
@@ -173,7 +182,28 @@ def trace(netlist):
     unchained = [flop for flop in flops if flop not in chained]
     if unchained:
         fail("unchained", f"{len(unchained)} scan flops are on no chain, first {unchained[0]}")
+    if spare_pattern:
+        check_spare_flops(netlist, spare_ports, chained, spare_pattern)
     return chains
+
+
+def check_spare_flops(netlist, spare_ports, chained, pattern):
+    spares = sorted(spare_ports)
+    faults = []
+    for flop in spares:
+        if flop in chained:
+            faults.append(f"{flop} is on a chain")
+        for pin in ("SE", "SI"):
+            drivers = netlist.drivers.get(netlist.net(flop, pin), [])
+            if len(drivers) != 1 or not netlist.cells[drivers[0][0]].startswith("TIELO"):
+                faults.append(f"{flop} {pin} is not tied low")
+        if spare_ports[flop] is not None:
+            faults.append(f"{flop} is clocked from {spare_ports[flop]}")
+    say(f"{len(spares)} spare scan flops match {pattern}, {len(faults)} faults")
+    if not spares:
+        fail("spare_flops", f"no scan flop matches {pattern}")
+    elif faults:
+        fail("spare_flops", f"{len(faults)} faults on {len(spares)} spare flops, first: {faults[0]}")
 
 
 def write_bench(netlist, chains, path, cycles):
@@ -352,6 +382,7 @@ def main():
     parser.add_argument("--work", required=True, help="folder for the bench, the netlist copy and the log")
     parser.add_argument("--extra", type=int, default=256, help="shifts beyond the longest chain")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds")
+    parser.add_argument("--spare", help="instance pattern of spare scan flops, which stay off the chains")
     args = parser.parse_args()
 
     start = time.time()
@@ -365,7 +396,7 @@ def main():
             fail("netlist", str(error))
         else:
             say(f"{len(netlist.cells)} instances, {len(netlist.ports)} ports")
-            chains = trace(netlist)
+            chains = trace(netlist, args.spare)
             if chains is not None:
                 if any(entry["broken"] is None and entry["members"] for entry in chains):
                     simulate(args, netlist, chains)
