@@ -130,11 +130,17 @@ $(BUILD)/pictures/%.png: $(BUILD)/%/$(TOP).odb flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/$*/$(TOP).def PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl 2>&1 \
 	    | tee $(@D)/$*.log
 
-# routed layout with the clock's wiring alone, and the global route's congestion over the tree's placement
+# routed layout as an overview and with the clock's wiring alone, and the global route's congestion
+# over the tree's placement
 $(BUILD)/pictures/routed.png: $(BUILD)/$(SIGNOFF_STAGE)/$(TOP).odb flow/picture.tcl
 	mkdir -p $(@D)
+	PICTURE_DEF=$(BUILD)/$(SIGNOFF_STAGE)/$(TOP).def PICTURE=$@ PICTURE_WIRING=overview QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -gui flow/picture.tcl 2>&1 | tee $(@D)/routed.log
+
+$(BUILD)/pictures/clock.png: $(BUILD)/$(SIGNOFF_STAGE)/$(TOP).odb flow/picture.tcl
+	mkdir -p $(@D)
 	PICTURE_DEF=$(BUILD)/$(SIGNOFF_STAGE)/$(TOP).def PICTURE=$@ PICTURE_WIRING=clock QT_QPA_PLATFORM=offscreen \
-	    $(OPENROAD) flow/picture.tcl 2>&1 | tee $(@D)/routed.log
+	    $(OPENROAD) flow/picture.tcl 2>&1 | tee $(@D)/clock.log
 
 $(BUILD)/pictures/congestion.png: $(BUILD)/cts/$(TOP).odb flow/picture.tcl
 	mkdir -p $(@D)
@@ -143,12 +149,14 @@ $(BUILD)/pictures/congestion.png: $(BUILD)/cts/$(TOP).odb flow/picture.tcl
 
 # Small copies for the README and the run records, made with ImageMagick, which CI does not need.
 .PHONY: doc-pictures
-doc-pictures: $(BUILD)/pictures/routed.png $(BUILD)/pictures/place.png $(BUILD)/pictures/congestion.png
+doc-pictures: $(BUILD)/pictures/routed.png $(BUILD)/pictures/clock.png $(BUILD)/pictures/place.png \
+              $(BUILD)/pictures/congestion.png
 	mkdir -p doc/images runs/images
 	convert $(BUILD)/pictures/routed.png -resize 560x560 -colors 64 doc/images/layout.png
+	convert $(BUILD)/pictures/clock.png -resize 560x560 -colors 64 runs/images/clock.png
 	convert $(BUILD)/pictures/place.png -resize 560x560 -colors 64 runs/images/place.png
 	convert $(BUILD)/pictures/congestion.png -resize 560x560 -colors 64 runs/images/congestion.png
-	ls -l doc/images/layout.png runs/images/place.png runs/images/congestion.png
+	ls -l doc/images/layout.png runs/images/clock.png runs/images/place.png runs/images/congestion.png
 
 check-floorplan: $(PLACE_DB)
 	python3 scripts/check_floorplan.py $(BUILD)/place/$(TOP).def $(LAYOUT_LEFS:%=--lef %) 2>&1 \
@@ -206,15 +214,16 @@ SO_GDS := $(SO_DIR)/$(TOP).gds
 PNR_DIR += $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/eco $(BUILD)/views $(BUILD)/hash \
            $(BUILD)/check_bad
 
-# checksum of each input, rewritten only when it differs
+# checksum of each input, rewritten only when it differs, through a file of the make's own so that two
+# makes side by side do not meet
 hashed = $(patsubst %,$(BUILD)/hash/%.sha256,$(1))
 
 # Kept after the build: a missing checksum would be written anew and make its stage run again.
 .PRECIOUS: $(BUILD)/hash/%.sha256
 $(BUILD)/hash/%.sha256: %
 	@mkdir -p $(@D)
-	@sha256sum $< > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "hash: $< changed"; fi
+	@sha256sum $< > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; echo "hash: $< changed"; fi
 
 # The kit's cell layouts, one file for each library of LEF views.
 CELL_GDS := $(patsubst %.lef,%.gds,$(subst /lef/,/gds/,$(subst _1x_,_,$(CELL_LEFS) $(TAP_LEF))))
@@ -710,8 +719,8 @@ export SPARE_MIX := INVx2=2 BUFx2=1 BUFx4=1 NAND2x1=2 NOR2x1=2 AOI21x1=1 OAI21x1
 .PHONY: spare-settings
 $(SPARES)/settings.txt: spare-settings
 	@mkdir -p $(@D)
-	@echo "SPARE_DISTANCE=$(SPARE_DISTANCE) SPARE_PITCH=$(SPARE_PITCH) SPARE_MIX=$(SPARE_MIX)" > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "spares: settings changed"; fi
+	@echo "SPARE_DISTANCE=$(SPARE_DISTANCE) SPARE_PITCH=$(SPARE_PITCH) SPARE_MIX=$(SPARE_MIX)" > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; echo "spares: settings changed"; fi
 
 spares: $(SPARES_DB) $(SPARES)/$(TOP).gds
 

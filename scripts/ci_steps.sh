@@ -3,95 +3,297 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+log_dir=build/ci
+mkdir -p "$log_dir"
+
+# The machine has 15 cores. One is left for the shell, make and the file system.
+max_threads=${CI_THREADS:-14}
+
+names=()
+declare -A command text needs after threads
+
+# Record a step: step NAME [--needs "STEPS"] [--after "STEPS"] [--threads N] COMMAND...
+# A step starts once every step in --needs has passed and every step in --after has ended, whatever
+# its result, and only while its threads fit in what is free. --after keeps apart two steps that
+# write the same work folder without one reading the other's result.
+step() {
+    local name=$1
+    shift
+    local step_needs="" step_after="" step_threads=1 other
+    while [ $# -gt 0 ]; do
+        case $1 in
+            --needs) step_needs=$2; shift 2 ;;
+            --after) step_after=$2; shift 2 ;;
+            --threads) step_threads=$2; shift 2 ;;
+            *) break ;;
+        esac
+    done
+    if [ -n "${threads[$name]+set}" ]; then
+        echo "ci: step $name is defined twice"
+        exit 1
+    fi
+    for other in $step_needs $step_after; do
+        if [ -z "${threads[$other]+set}" ]; then
+            echo "ci: step $name waits for $other, which is not defined above it"
+            exit 1
+        fi
+    done
+    if [ "$step_threads" -gt "$max_threads" ]; then
+        echo "ci: step $name takes $step_threads threads, more than the $max_threads allowed"
+        exit 1
+    fi
+    names+=("$name")
+    command[$name]=$(printf '%q ' "$@")
+    text[$name]=$*
+    needs[$name]=$step_needs
+    after[$name]=$step_after
+    threads[$name]=$step_threads
+}
+
+# sign-off of the sources: lock, design, bench, coverage and mutants
+step signoff_function --threads 2 \
+    signoff run signoff/goatfish_rnm.toml --only lock,design,bench,coverage,mutants -j 2 --out build/signoff/ci_function
+
+# technology setup and its bad inputs
+step tech make check-tech THREADS=1
+
+# full-size flow through placement
+step place --threads 8 make place THREADS=8
+step pictures --needs place make pictures THREADS=1
+
+# own holds on the placed design, and the check's bad input
+# The bad cases read the seven-layer LEF from build/tech7 and outline_bad the synthesized netlist, which only
+# the flow writes.
+step floorplan_check --needs place make check-floorplan THREADS=1
+step floorplan_bad --needs place make check-floorplan-bad THREADS=1
+step outline_bad --needs place make check-outline-bad THREADS=1
+
+# constraints and taps on the placed DEF
+step signoff_early --needs place --threads 3 \
+    signoff run signoff/goatfish_rnm.toml --early build/place/goatfish_rnm.def -j 3 --out build/signoff/ci_early
+
+# full-size flow on through the clock tree, routing, the ECO and the GDS
+# The layout stages keep the 8 threads of the release builds, so that they repeat those layouts exactly.
+step route --needs place --threads 8 make eco THREADS=8
+step route_check --needs route make check-route THREADS=1
+step route_notch --needs route make check-route-notch THREADS=1
+step floorplan_routed --needs route make check-floorplan-routed THREADS=1
+step floorplan_routed_bad --needs place make check-floorplan-routed-bad THREADS=1
+step route_bad make check-route-bad THREADS=1
+step ports_bad --needs route make check-ports-bad THREADS=1
+
+# own measurements of the routed layout, and their bad inputs
+step stack_check --needs route make check-stack THREADS=1
+step slvt_check --needs route make check-slvt THREADS=1
+step clock_check --needs route --threads 2 make check-clock THREADS=2
+step own_checks_bad --needs place make check-stack-bad check-slvt-bad check-clock-bad THREADS=1
+
+# scan shift through every chain and no unknown control output after reset, on the routed netlist
+step scan_check --needs route --threads 2 make check-scan NETLIST=build/eco/goatfish_rnm.v THREADS=2 CHECK_THREADS=2
+step xprop_check --needs route --threads 2 make check-xprop NETLIST=build/eco/goatfish_rnm.v THREADS=2 CHECK_THREADS=2
+step sim_checks_bad --threads 2 make check-scan-bad check-xprop-bad THREADS=2 CHECK_THREADS=2
+
+# equivalence of the last netlist of the flow to the RTL, and the check's bad input
+step equiv --needs route --threads 4 make equiv NETLIST=build/eco/goatfish_rnm.v THREADS=4
+step equiv_bad --needs place --threads 3 make equiv-bad THREADS=3
+
+# release 1.2: the counters ECO on the patched copy of the sources and on the base ECO's routed database
+# The own checks of the ECO run the scan and reset checks again in build/check_scan and build/check_xprop.
+step counters_src make counters-src THREADS=1
+step counters_function --needs counters_src --threads 2 \
+    signoff run signoff/goatfish_rnm_counters.toml --only lock,design,bench,coverage,mutants -j 2 \
+    --out build/signoff/ci_counters_function
+step counters --needs "route counters_src" --threads 8 make counters THREADS=8
+step counters_frozen_bad make check-counters-frozen-bad THREADS=1
+step counters_frozen --needs counters --threads 2 \
+    signoff run signoff/goatfish_rnm_counters.toml --only frozen -j 2 --out build/signoff/ci_counters_frozen
+step counters_checks --needs counters --after "scan_check xprop_check" --threads 4 \
+    make counters-checks THREADS=4 CHECK_THREADS=4
+step counters_equiv --needs counters --threads 2 make counters-equiv THREADS=2
+
+# release 1.3: spare cells added by an ECO on the counters ECO's routed database
+# The bad case reads the seven-layer LEF, as the other bad layouts do, and simulates a scan netlist.
+step spares --needs counters --threads 8 make spares THREADS=8
+step spares_checks --needs spares --after counters_checks --threads 4 make spares-checks THREADS=4 CHECK_THREADS=4
+step spares_bad --needs place make check-spares-bad THREADS=1 CHECK_THREADS=1
+step spares_timing_bad make check-spares-timing-bad THREADS=1
+step releases_bad make check-releases-bad THREADS=1
+step spares_equiv --needs spares --threads 2 make spares-equiv THREADS=2
+step spares_frozen --needs spares --threads 2 \
+    signoff run signoff/goatfish_rnm_spares.toml --only frozen,goals -j 2 --out build/signoff/ci_spares_frozen
+
+# hand-off views of the spares stage, compared with its own timing and layout, and the bad copy
+# Both comparisons build the block's timing reports in build/views/work.
+step views --needs spares --threads 4 make views THREADS=4
+step views_check --needs views --threads 4 make check-views THREADS=4
+step views_bad --needs views --after views_check make check-views-bad THREADS=1
+
+# With CI_DRY_RUN=1, each step sleeps for its entry in CI_DRY_TIMES ("NAME=SECONDS ...", else 1 s)
+# instead of running, and the steps named in CI_DRY_FAIL fail.
+declare -A dry_seconds
+for entry in ${CI_DRY_TIMES:-}; do
+    dry_seconds[${entry%%=*}]=${entry#*=}
+done
+
+run_command() {
+    local name=$1
+    if [ -z "${CI_DRY_RUN:-}" ]; then
+        eval "${command[$name]}"
+        return
+    fi
+    echo "dry run: ${text[$name]}"
+    sleep "${dry_seconds[$name]:-1}"
+    if [[ " ${CI_DRY_FAIL:-} " == *" $name "* ]]; then
+        echo "dry run: $name fails as asked"
+        return 1
+    fi
+}
+
+# Rank each step by the longest chain of steps that wait for it, so that the layout flow is started
+# first. Ties go in the order above.
+declare -A rank
+for name in "${names[@]}"; do
+    rank[$name]=0
+done
+for ((index = ${#names[@]} - 1; index >= 0; index--)); do
+    name=${names[index]}
+    for other in ${needs[$name]} ${after[$name]}; do
+        if [ "${rank[$other]}" -le "${rank[$name]}" ]; then
+            rank[$other]=$((rank[$name] + 1))
+        fi
+    done
+done
+order=($(for index in "${!names[@]}"; do echo "${rank[${names[index]}]} $index ${names[index]}"; done \
+         | sort -k1,1nr -k2,2n | cut -d' ' -f3))
+
 passed=0
 failed=0
 listed=0
 failures=()
 misses=()
-log_dir=build/ci
-mkdir -p "$log_dir"
+used=0
+peak=0
+declare -A state start_time step_of_pid
+for name in "${names[@]}"; do
+    state[$name]=waiting
+done
 
-# Run one named step, keep its log and count it
-step() {
-    local name=$1
-    shift
-    echo "ci: step $name: $*"
-    local start=$SECONDS
-    if "$@" > "$log_dir/$name.log" 2>&1; then
+# Count a step that ended, and print its result
+finish() {
+    local name=$1 status=$2
+    local span="in $((SECONDS - start_time[$name])) s (from +${start_time[$name]} s to +$SECONDS s)"
+    if [ "$status" -eq 0 ]; then
+        state[$name]=passed
         passed=$((passed + 1))
-        echo "ci: step $name passed in $((SECONDS - start)) s"
+        echo "ci: step $name passed $span"
     elif grep -q "^$name " signoff/pending 2>/dev/null; then
+        state[$name]=listed
         listed=$((listed + 1))
         misses+=("$name")
-        echo "ci: step $name failed as listed in signoff/pending: $(grep "^$name " signoff/pending | cut -c1-200)"
+        echo "ci: step $name failed $span as listed in signoff/pending: $(grep "^$name " signoff/pending | cut -c1-200)"
         tail -n 30 "$log_dir/$name.log" | sed "s/^/ci:   | /"
     else
+        state[$name]=failed
         failed=$((failed + 1))
         failures+=("$name")
-        echo "ci: step $name FAILED in $((SECONDS - start)) s; last lines of $log_dir/$name.log:"
+        echo "ci: step $name FAILED $span; last lines of $log_dir/$name.log:"
         tail -n 30 "$log_dir/$name.log" | sed "s/^/ci:   | /"
     fi
     tail -n 3 "$log_dir/$name.log" | sed "s/^/ci:   $name | /"
 }
 
-# sign-off of the sources: lock, design, bench and mutants
-step signoff_function signoff run signoff/goatfish_rnm.toml --only lock,design,bench,mutants --out build/signoff/ci_function
+# Fail every waiting step that needs a step which failed, was a listed miss or did not run. Needs
+# are defined above their steps, so one pass carries a failure down the whole chain.
+fail_unmet() {
+    local name other missing
+    for name in "${names[@]}"; do
+        [ "${state[$name]}" = waiting ] || continue
+        missing=""
+        for other in ${needs[$name]}; do
+            case ${state[$other]} in
+                failed|listed|not_run) missing+=" $other" ;;
+            esac
+        done
+        [ -n "$missing" ] || continue
+        state[$name]=not_run
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "not run: needs${missing}" > "$log_dir/$name.log"
+        echo "ci: step $name FAILED at +$SECONDS s (not run: needs${missing})"
+    done
+}
 
-# technology setup and its bad inputs
-step tech make check-tech
+ready() {
+    local name=$1 other
+    for other in ${needs[$name]}; do
+        [ "${state[$other]}" = passed ] || return 1
+    done
+    for other in ${after[$name]}; do
+        case ${state[$other]} in
+            waiting|running) return 1 ;;
+        esac
+    done
+    [ $((used + threads[$name])) -le "$max_threads" ]
+}
 
-# full-size flow through placement
-step place make place
-step pictures make pictures
+launch() {
+    local name=$1
+    state[$name]=running
+    start_time[$name]=$SECONDS
+    used=$((used + threads[$name]))
+    [ "$used" -le "$peak" ] || peak=$used
+    echo "ci: step $name started at +$SECONDS s, threads ${threads[$name]} ($used of $max_threads in use): ${text[$name]}"
+    run_command "$name" < /dev/null > "$log_dir/$name.log" 2>&1 &
+    step_of_pid[$!]=$name
+}
 
-# own holds on the placed design, and the check's bad input
-step floorplan_check make check-floorplan
-step floorplan_bad make check-floorplan-bad
-step outline_bad make check-outline-bad
+# End every running step with all its tools when the run is stopped
+stop() {
+    local pid
+    echo "ci: stopped at +$SECONDS s, ending ${step_of_pid[*]:-no step}"
+    for pid in "${!step_of_pid[@]}"; do
+        kill -TERM -- "-$pid" 2>/dev/null
+    done
+    exit 1
+}
 
-# constraints and taps on the placed DEF
-step signoff_early signoff run signoff/goatfish_rnm.toml --early build/place/goatfish_rnm.def --out build/signoff/ci_early
+# Give each step a process group of its own, which stop ends as a whole
+set -m
+trap stop INT TERM HUP
+SECONDS=0
+echo "ci: ${#names[@]} steps on at most $max_threads threads${CI_DRY_RUN:+, dry run}"
 
-# full-size flow on through the clock tree, routing, the ECO and the GDS
-step route make eco
-step route_check make check-route
-step route_notch make check-route-notch
-step floorplan_routed make check-floorplan-routed
-step floorplan_routed_bad make check-floorplan-routed-bad
-step route_bad make check-route-bad
-step ports_bad make check-ports-bad
+# Run the steps
+while true; do
+    fail_unmet
+    for name in "${order[@]}"; do
+        if [ "${state[$name]}" = waiting ] && ready "$name"; then
+            launch "$name"
+        fi
+    done
+    [ "${#step_of_pid[@]}" -gt 0 ] || break
+    finished_pid=""
+    wait -n -p finished_pid
+    status=$?
+    [ -n "$finished_pid" ] || continue
+    name=${step_of_pid[$finished_pid]}
+    unset "step_of_pid[$finished_pid]"
+    used=$((used - threads[$name]))
+    finish "$name" "$status"
+done
 
-# own measurements of the routed layout, and their bad inputs
-step stack_check make check-stack
-step slvt_check make check-slvt
-step clock_check make check-clock
-step own_checks_bad make check-stack-bad check-slvt-bad check-clock-bad
-
-# scan shift through every chain and no unknown control output after reset, on the routed netlist
-step scan_check make check-scan NETLIST=build/eco/goatfish_rnm.v
-step xprop_check make check-xprop NETLIST=build/eco/goatfish_rnm.v
-step sim_checks_bad make check-scan-bad check-xprop-bad
-
-# hand-off views of the routed block, compared with its own timing and layout, and the bad copy
-step views make views
-step views_check make check-views
-step views_bad make check-views-bad
-
-# equivalence of the last netlist of the flow to the RTL, and the check's bad input
-step equiv make equiv NETLIST=build/eco/goatfish_rnm.v
-step equiv_bad make equiv-bad
-
-# release 1.2: the counters ECO on the patched copy of the sources and on the base ECO's routed database
-step counters_src make counters-src
-step counters_function signoff run signoff/goatfish_rnm_counters.toml --only lock,design,bench,coverage,mutants \
-    --out build/signoff/ci_counters_function
-step counters make counters
-step counters_frozen_bad make check-counters-frozen-bad
-step counters_frozen signoff run signoff/goatfish_rnm_counters.toml --only frozen --out build/signoff/ci_counters_frozen
-step counters_checks make counters-checks
-step counters_equiv make counters-equiv
+# A step still waiting here could never start, which fails it.
+for name in "${names[@]}"; do
+    if [ "${state[$name]}" = waiting ]; then
+        state[$name]=not_run
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "ci: step $name FAILED (not run: never ready)"
+    fi
+done
 
 echo "ci: listed misses: ${misses[*]:-none}"
 echo "ci: failed steps: ${failures[*]:-none}"
+echo "ci: wall time $SECONDS s ($((SECONDS / 60)) min $((SECONDS % 60)) s), at most $peak of $max_threads threads in use"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
