@@ -35,11 +35,74 @@ if {[info exists ::env(PICTURE_CONGESTION)]} {
     set resolution 0.4
 }
 
+# Draw the routed overview with the GUI's display controls, which take colours and highlights but do
+# nothing in batch, so the overview must run under openroad -gui.
+if {[info exists ::env(PICTURE_WIRING)] && $::env(PICTURE_WIRING) eq "overview"} {
+    if {![gui::enabled]} {
+        error "picture: the overview needs openroad -gui"
+    }
+
+    # Hide supplies, fill cells and labels
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Blockages/*" visible false
+    gui::set_display_controls "Misc/Instances/Names" visible false
+    gui::set_display_controls "Misc/Instances/Pins" visible false
+
+    # Fill the macros through their M1 obstruction, which covers each macro whole. The cells' pins are
+    # hidden above, so the cells keep their grey outlines.
+    gui::set_display_controls "Layers/*" visible false
+    gui::set_display_controls "Layers/M1" visible true
+    gui::set_display_controls "Layers/M1" color "#4878c0"
+
+    # Tint upper signal layers by direction
+    foreach {layer color} {M4 "#ff905020" M5 "#60a0ff20" M6 "#ff905020" M7 "#60a0ff20"} {
+        gui::set_display_controls "Layers/$layer" visible true
+        gui::set_display_controls "Layers/$layer" color $color
+    }
+
+    # Highlight each SRAM group's nets (green, yellow and magenta)
+    set highlighted 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        switch -glob [$inst getName] {
+            u_checkpoints.* { set group 0 }
+            u_free_list.*   { set group 1 }
+            u_history.*     { set group 3 }
+            default         { continue }
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                gui::highlight_net [$net getName] $group
+                incr highlighted
+            }
+        }
+    }
+    puts "picture: highlighted $highlighted SRAM nets"
+
+    # Name the area, as the offscreen GUI has no view of its own. At 0.05 um a pixel the faint wires
+    # blend into a density once the picture is shrunk, and the highlights leave the macros visible.
+    set die [[ord::get_db_block] getDieArea]
+    set area {}
+    foreach edge {xMin yMin xMax yMax} margin {-2 -2 2 2} {
+        lappend area [expr {[ord::dbu_to_microns [$die $edge]] + $margin}]
+    }
+    set options {}
+    set resolution 0.05
+}
+
 # Draw at 0.2 um a pixel, the coarsest scale at which the standard cells are still drawn.
 if {![info exists resolution]} {
     set resolution 0.2
 }
 set command [list save_image -resolution $resolution]
+if {[info exists area]} {
+    lappend command -area $area
+}
 foreach option $options {
     lappend command -display_option $option
 }
