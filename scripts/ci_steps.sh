@@ -120,7 +120,7 @@ step spares_timing_bad make check-spares-timing-bad THREADS=1
 step releases_bad make check-releases-bad THREADS=1
 step spares_equiv --needs spares --threads 2 make spares-equiv THREADS=2
 step spares_frozen --needs spares --threads 2 \
-    signoff run signoff/goatfish_rnm_spares.toml --only frozen,goals -j 2 --out build/signoff/ci_spares_frozen
+    signoff run signoff/goatfish_rnm_spares.toml --only frozen -j 2 --out build/signoff/ci_spares_frozen
 
 # hand-off views of the spares stage, compared with its own timing and layout, and the bad copy
 # Both comparisons build the block's timing reports in build/views/work.

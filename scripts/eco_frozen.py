@@ -91,8 +91,10 @@ def main():
     print(f"eco_frozen: wrote {args.output}")
 
 
-# Spare and DECAP cells are added by name pattern; fill cells make way for them.
+# Spare and DECAP cells are added by name pattern; fill cells make way for them. Sign-off takes DECAP
+# cells for fill, so only the spares go under except.
 SPARE_PATTERNS = ["spare_*", "decap_*"]
+EXCEPT_PATTERNS = ["spare_*"]
 
 
 def write_spares(args, added, removed_logic):
@@ -118,10 +120,10 @@ def write_spares(args, added, removed_logic):
         handle.write("[frozen]\n")
         handle.write(f'start = "{args.start_name}"\n')
         handle.write('keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "netlist"]\n')
-        handle.write('reason = "spare cells with their tie cells and tie nets, and DECAP cells in the row gaps, added to '
-                     'the released layout for tape-out. No start cell moves, changes or goes; filler cells make way"\n')
+        handle.write('reason = "spare cells with their tie cells and tie nets added to the released layout for tape-out. No '
+                     'start cell moves, changes or goes. DECAP and filler cells fill the row gaps around them"\n')
         handle.write("except = [\n")
-        for pattern in SPARE_PATTERNS:
+        for pattern in EXCEPT_PATTERNS:
             handle.write(f'    "{pattern}",\n')
         handle.write("]\n")
     print(f"eco_frozen: wrote {args.output}")
