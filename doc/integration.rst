@@ -5,6 +5,17 @@ Integration notes
 
 The figures of the layout come from ``make integration-figures``, which writes ``build/integration/figures.txt`` from the signed-off stage (``SIGNOFF_STAGE``, by default ``eco``) and from a sign-off folder with the static IR output (``SIGNOFF_OUT``, by default the folder that ``make signoff`` writes). The figures given here were made on stage ``eco`` of the release run ``signoff-fifth`` (commit 934bb88, release 1.1), with the power and IR output of that run's ``signoff run``. Every table that holds such a figure says so in its title. Figures without that mark are set by the constraints or the specification and do not change with the layout.
 
+Changes in release 1.3
+----------------------
+
+Release 1.3 adds spare cells and DECAP fill to release 1.2's layout for tape-out (Goatfish-RNM specification, section ECO readiness). Nothing that you integrate against changes:
+
+- The ports, the pin shapes, the pin order, the outline, the clock tree and the place of every cell of release 1.2 are unchanged (sign-off's ``[frozen]`` table of ``signoff/goatfish_rnm_spares.toml``). The supply straps are the same.
+- Setup and hold of the block at sign-off, and the port timing of the hand-off views, are those of release 1.2 within the limits given in the run record ``signoff-spares``.
+- The netlist gains 1,456 spare cells and their 1,365 tie cells, all named ``spare_*``, in 91 clusters. Their inputs are tied low, their outputs are open, and the 91 spare ``SDFHx1`` are in no scan chain and on no clock (``figures.txt`` and the scan chains are otherwise as before). Treat them as part of the block. A later metal-only fix may wire some of them in, and comes with its own views.
+- The GDS and DEF hold 55,900 DECAP cells in the row gaps, about 158 pF between ``VDD`` and ``VSS`` (an estimate). They are physical cells only, so the netlist and the Liberty views leave them out, as they leave out fill and tap cells.
+- Leakage rises by the spares' own leakage. The kit has no Liberty model of the DECAP cells, so no power figure counts their leakage.
+
 Outline and pins
 ----------------
 

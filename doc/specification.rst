@@ -3,7 +3,7 @@ Goatfish-RNM specification
 
 Goatfish-RNM is the register rename stage of the wide out-of-order core. It renames one group of up to ``SLOTS`` micro-ops in every cycle of ``core_clk`` (870 ps at SS, 0.63 V, 100 C), binds zeroing idioms to physical register p0, turns small immediates into inline tags, matches large constants against a 16-entry shared table, and folds one level of add-immediate inside a group. It is one flat hardened level, ``goatfish_rnm``, on ASAP7 cut to seven metal layers. The ports, registers and ordering rules are in the Goatfish-RNM interface document. This document gives the micro-architecture, the clocking and reset scheme, the floorplan and the budgets.
 
-The size parameter is ``SLOTS``, the number of rename slots in a group, accepted from 5 to 8. The block is built at ``SLOTS`` = 7, the value whose first synthesis came nearest the planned 85,000 cells (run record ``runs/synth-slots.rst``).
+The size parameter is ``SLOTS``, the number of rename slots in a group, accepted from 5 to 8. The block is built at ``SLOTS`` = 7, the value whose first synthesis came nearest the 85,000 cells first estimated for the block (83,359 cells, run record ``runs/synth-slots.rst``). The cell counts of the requirements are estimates, and the planned size is the synthesized count at ``SLOTS`` = 7: 92,182 cells in release 1.1 (the timing changes to stages I and F added 8,800 cells, runs ``signoff-first`` and ``signoff-fifth``) and 92,499 with the counters ECO of release 1.2 (run ``signoff-counters``), both by sign-off's count.
 
 .. list-table:: Synthesized cells by size (estimates, before scan, tree and repair)
    :header-rows: 1
@@ -215,6 +215,84 @@ Every crossing between the clocks goes through ``rnm_sync`` (two flops) or is he
 Cells are LVT, with SLVT only where a path needs it, and at most 35% of cells.
 
 The power grid is M1 rails with straps on M6 and M7, at most 12% of M6 tracks and 20% of M7 tracks. The chip grid meets the block on its M7 straps, which are the block's supply pins, and the block's static drop of 3% per rail is counted from those pins down to the cells. The drop in the chip grid above belongs to the chip, and the integration notes give each strap's current. No shape lies on M8, M9, V7 or V8.
+
+ECO readiness
+-------------
+
+The block goes into every core, so a logic fault found after the masks are made must be fixable in the metal layers alone. Release 1.3 therefore holds clusters of spare cells in its base layers, and DECAP cells in the row gaps. A metal fix takes a spare near the logic that it changes, cuts the spare's tie wires and wires its pins in metal.
+
+Spare distance
+   A fix that puts a spare gate into a net cuts the net beside its load, runs it D um to the spare and D um back. The net's driver then also drives D um of wire and the spare's input, and the spare drives D um and the load. For an x1 driver and a NAND2x1 spare at SS (Liberty tables, input slew 40 ps) on M2 and M3 wire (41.3 ohm/um, 0.169 fF/um, the mean of the two layers' settings), the fix adds 15 ps with the spare beside the load, 57 ps at 20 um, 68 ps at 25 um and 104 ps at 40 um. The fix must keep the ECO's setup margin of 20 ps at 870 ps. Over the 121,455 output pins of standard cells of release 1.2 the worst setup slack through a pin is 274 ps on average, which allows D = 92 um, but a tenth of the pins have less than 92 ps, which allows only 26 um. D is therefore 25 um, so that a fix on nine nets in ten still meets timing (``make spare-distance``, on the routed database of release 1.2).
+
+Clusters
+   Every placed standard cell has a spare of each kind of the mix within 25 um, measured between cell centres along x and y, as wires run. The clusters stand on a grid of 22 um over the cell area of the L, one in each square that holds standard cells, at the mean of those cells' centres, with 3 um left for the spread of a cluster. The grid gives 80 clusters. Five more serve the cells that the grid leaves farther than 22 um from a cluster, and six more serve the hold buffers in the 1.3 um channel between the two columns of history SRAMs, which no spare wider than the free stretches there can enter. Release 1.3 has 91 clusters.
+
+.. list-table:: Spares of one cluster
+   :header-rows: 1
+
+   * - Cell (LVT)
+     - Count
+     - Use in a fix
+   * - ``INVx2``
+     - 2
+     - inversion, the most common fix
+   * - ``BUFx2``, ``BUFx4``
+     - 1 each
+     - a repeater for the fix's wire, or a delay for hold
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - a gating term, or an inverter with one input tied
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - a select or an AND-OR term, as the block's AO and OA logic uses
+   * - ``XOR2x2``, ``XNOR2x2``
+     - 1 each
+     - a compare or a parity bit
+   * - ``SDFHx1``
+     - 1
+     - a state bit, the block's own scan flop
+   * - ``TIEHIx1``
+     - 1
+     - a constant 1 for an input that a fix must hold high
+
+Every spare but the ``TIEHIx1`` has a ``TIELOx1`` of its own beside it, which drives all its inputs and nothing else, so that a fix that takes a spare cuts only that spare's tie wires. Outputs are open. The flop's clock, data, scan input and scan enable are tied low, so it is in no chain and no clock tree. A fix that uses it connects its clock pin to the nearest leaf net of ``core_clk`` in metal. Spares are LVT and never SLVT.
+
+A spare is named ``spare_x<X>y<Y>_<cell>_<n>``, where (X, Y) is its cluster's point in whole um, its tie cell ``spare_x<X>y<Y>_<cell>_<n>_tie`` and the tie net ``spare_x<X>y<Y>_<cell>_<n>_low``.
+
+.. list-table:: Spare figures of release 1.3 (``make check-spares``)
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - clusters
+     - 91
+   * - spares
+     - 1,456 (1.6% of the 92,499 synthesized cells, 1.2% of the 121,108 placed standard cells), 172 um\ :sup:`2`
+   * - tie cells
+     - 1,365, 60 um\ :sup:`2`
+   * - spares and ties
+     - 2,821 cells, 232 um\ :sup:`2` (1.4% of the standard-cell area)
+   * - farthest spare of a kind from a cell
+     - 24.6 um (``SDFHx1``)
+
+The spares are placed into the row gaps of the routed layout, with every start cell locked. They stay out of the macros and their halos, the notch and the gcells that the base route left over capacity (run record ``route-congestion``). Each signal pin of a spare has a shape on M1 or M2 that lies clear of every M6 and M7 strap, because the via stacks from the rails up to the straps take M2 and M3 there. Only the tie nets are routed.
+
+Decoupling fill
+   Every row gap that takes a DECAP cell is filled with the widest that fit, and filler cells take the rest. The gaps within 1 um of the clock tree's buffers and gates, the map table, the dispatch buffer and the SRAMs are filled first. A DECAP cell is a pair of LVT transistors with their gates held on, as many fins as an inverter of the same drive, so each ``DECAPxN`` is taken as N times the input capacitance of ``INVx1`` at TT (0.64 fF). The kit's Liberty has no model of a DECAP cell, so its leakage is not in sign-off's power figure.
+
+.. list-table:: DECAP fill of release 1.3 (``make spares``, log of the ECO stage, estimates)
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - cells
+     - 55,900: 11,891 ``DECAPx10``, 8,808 ``DECAPx6``, 8,041 ``DECAPx4``, 15,139 ``DECAPx2``, 12,021 ``DECAPx1``
+   * - area
+     - 8,810 um\ :sup:`2`, 88% of the free row space (filler cells take the other 1,254 um\ :sup:`2`)
+   * - beside the clock tree, map table, dispatch buffer and SRAMs
+     - 16,530, 1,519, 3,737 and 2,749 cells; 31,365 elsewhere
+   * - capacitance
+     - about 158 pF between VDD and VSS (estimate)
 
 Floorplan
 ---------
