@@ -286,6 +286,15 @@ VIEW_CORNERS := SS TT FF
 VIEW_RC := $(TECH7_DIR)/rcx_patterns.rules $(TECH7_DIR)/setRC.tcl
 PNR_DIR += $(BUILD)/check_views_bad
 
+# the stage that the views come from, in a file rewritten only when it changes, so that the views are
+# written again when VIEWS_FROM names another stage
+.PHONY: views-source
+VIEWS_SOURCE := $(VIEWS_WORK)/source.txt
+$(VIEWS_SOURCE): views-source
+	@mkdir -p $(@D)
+	@echo "$(VIEWS_FROM)" > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; echo "views: source changed to $(VIEWS_FROM)"; fi
+
 # Timing views are written from the SDC without its port drivers, which the top supplies.
 VIEW_SDC := $(VIEWS_WORK)/timing_model.sdc
 
@@ -295,7 +304,7 @@ VIEW_FILES := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).
 
 views: $(VIEW_FILES)
 
-$(VIEWS_DIR)/$(TOP).gds: $(call hashed,$(VIEWS_SRC)/$(TOP).gds)
+$(VIEWS_DIR)/$(TOP).gds: $(call hashed,$(VIEWS_SRC)/$(TOP).gds) $(VIEWS_SOURCE)
 	mkdir -p $(@D)
 	cp $(VIEWS_SRC)/$(TOP).gds $@
 
@@ -307,7 +316,7 @@ $(VIEW_SDC): $(call hashed,$(SDC_FILE))
 # Each corner is written in a session of its own, as a view written with several corners loaded can
 # take the slow clock-to-output, which hides hold at the top.
 $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(call hashed,$(VIEWS_SRC)/$(TOP).odb $(VIEW_RC) \
-                                                      flow/setup.tcl flow/views.tcl) $(VIEW_SDC)
+                                                      flow/setup.tcl flow/views.tcl) $(VIEW_SDC) $(VIEWS_SOURCE)
 	mkdir -p $(VIEWS_WORK)
 	VIEW_CORNER=$* SDC_FILE=$(VIEW_SDC) $(PNR) flow/views.tcl 2>&1 | tee $(VIEWS_WORK)/views_$*.log
 
@@ -319,24 +328,26 @@ write_view_sdc = \
 	    | tee $(VIEWS_WORK)/$(basename $(notdir $@))_sdc.log; \
 	sed 's/^\(set_driving_cell\) -library [^ ]* /\1 /' $(VIEWS_WORK)/$(notdir $@) > $@
 
-$(VIEWS_DIR)/$(TOP).sdc: $(call hashed,$(VIEWS_SRC)/$(TOP).odb $(SDC_FILE) flow/setup.tcl flow/view_sdc.tcl)
+$(VIEWS_DIR)/$(TOP).sdc: $(call hashed,$(VIEWS_SRC)/$(TOP).odb $(SDC_FILE) flow/setup.tcl flow/view_sdc.tcl) \
+                         $(VIEWS_SOURCE)
 	$(call write_view_sdc,$(SDC_FILE))
 
 $(VIEWS_DIR)/$(TOP)_shift.sdc: $(call hashed,$(VIEWS_SRC)/$(TOP).odb $(SHIFT_SDC_FILE) flow/setup.tcl \
-                                             flow/view_sdc.tcl)
+                                             flow/view_sdc.tcl) $(VIEWS_SOURCE)
 	$(call write_view_sdc,$(SHIFT_SDC_FILE))
 
 $(VIEWS_WORK)/$(TOP)_abstract.lef $(VIEWS_DIR)/$(TOP).v &: $(call hashed,$(VIEWS_SRC)/$(TOP).odb flow/setup.tcl \
-                                                           flow/abstract.tcl)
+                                                           flow/abstract.tcl) $(VIEWS_SOURCE)
 	mkdir -p $(VIEWS_WORK)
 	ABSTRACT_LEF=$(VIEWS_WORK)/$(TOP)_abstract.lef $(PNR) flow/abstract.tcl 2>&1 | tee $(VIEWS_WORK)/abstract.log
 
-$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_WORK)/$(TOP)_abstract.lef $(call hashed,$(VIEWS_SRC)/$(TOP).def scripts/abstract_lef.py)
+$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_WORK)/$(TOP)_abstract.lef $(call hashed,$(VIEWS_SRC)/$(TOP).def scripts/abstract_lef.py) \
+                         $(VIEWS_SOURCE)
 	python3 scripts/abstract_lef.py $< $(VIEWS_SRC)/$(TOP).def $@ 2>&1 | tee $(VIEWS_WORK)/abstract_lef.log
 
 # The block's own port timing at each corner, from the routed database and the corner's SPEF alone
 $(VIEWS_WORK)/block_%.rpt: $(call hashed,$(VIEWS_SRC)/$(TOP).odb flow/setup.tcl scripts/block_timing.tcl) \
-                           $(VIEWS_DIR)/$(TOP)_%.spef $(VIEW_SDC)
+                           $(VIEWS_DIR)/$(TOP)_%.spef $(VIEW_SDC) $(VIEWS_SOURCE)
 	VIEW_CORNER=$* BLOCK_DB=$(VIEWS_SRC)/$(TOP).odb BLOCK_SPEF=$(VIEWS_DIR)/$(TOP)_$*.spef BLOCK_REPORT=$@ \
 	    SDC_FILE=$(VIEW_SDC) $(PNR) scripts/block_timing.tcl 2>&1 | tee $(VIEWS_WORK)/block_$*.log
 
