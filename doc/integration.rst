@@ -8,10 +8,10 @@ The figures of the layout come from ``make integration-figures``, which writes `
 Changes in release 1.3
 ----------------------
 
-Release 1.3 adds spare cells and DECAP fill to release 1.2's layout for tape-out (Goatfish-RNM specification, section ECO readiness). Nothing that you integrate against changes:
+Release 1.3 adds spare cells and DECAP fill to release 1.2's layout for tape-out (Goatfish-RNM specification, section ECO readiness). Little that you integrate against changes:
 
 - The ports, the pin shapes, the pin order, the outline, the clock tree and the place of every cell of release 1.2 are unchanged (sign-off's ``[frozen]`` table of ``signoff/goatfish_rnm_spares.toml``). The supply straps are the same.
-- Setup and hold of the block at sign-off, and the port timing of the hand-off views, are those of release 1.2 within the limits given in the run record ``signoff-spares``.
+- Setup and hold of the block at sign-off are those of release 1.2 within 2% of the period (run record ``signoff-spares``). The port timing of the views changed by at most 12.6 ps, on the setup of ``dec_imm[71]`` at SS, and by more than 1 ps in 110 of 6,520 tables, because the router moved the wires of 606 nets beside the new tie nets (run record ``views-spares``). Time the decode inputs on the views of release 1.3.
 - The netlist gains 1,456 spare cells and their 1,365 tie cells, all named ``spare_*``, in 91 clusters. Their inputs are tied low, their outputs are open, and the 91 spare ``SDFHx1`` are in no scan chain and on no clock (``figures.txt`` and the scan chains are otherwise as before). Treat them as part of the block. A later metal-only fix may wire some of them in, and comes with its own views.
 - The GDS and DEF hold 55,900 DECAP cells in the row gaps, about 158 pF between ``VDD`` and ``VSS`` (an estimate). They are physical cells only, so the netlist and the Liberty views leave them out, as they leave out fill and tap cells.
 - Leakage rises by the spares' own leakage. The kit has no Liberty model of the DECAP cells, so no power figure counts their leakage.
