@@ -775,7 +775,7 @@ check-spares-frozen: $(SPARES_DB)
 # reachable, each spare within SPARE_DISTANCE of its cluster's point
 SPARE_KINDS = $(foreach entry,$(SPARE_MIX),--kind $(word 1,$(subst =, ,$(entry)))_ASAP7_75t_L=$(word 2,$(subst =, ,$(entry))))
 CHECK_SPARES = python3 scripts/check_spares.py $(LAYOUT_LEFS:%=--lef %) --distance $(SPARE_DISTANCE) \
-               --spread $(SPARE_DISTANCE) $(SPARE_KINDS)
+               --spread $(SPARE_DISTANCE) --halo 1.08 $(SPARE_KINDS)
 check-spares: $(SPARES_DB)
 	$(CHECK_SPARES) $(SPARES)/$(TOP).def 2>&1 | tee $(SPARES)/check_spares.log
 

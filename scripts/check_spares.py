@@ -435,19 +435,22 @@ def check_outputs(layout, lef, report):
     report.result("outputs", not problems, f"{len(problems)} of {outputs:,} spare outputs connected", problems)
 
 
-def check_halos(layout, report):
+def check_halos(layout, report, default_um):
     keep_outs = []
     with_halo = 0
+    default = round(default_um * layout.units)
     for name, box, halo in layout.macros:
         if halo is not None:
             with_halo += 1
-            box = (box[0] - halo[0], box[1] - halo[1], box[2] + halo[2], box[3] + halo[3])
+        else:
+            halo = (default,) * 4
+        box = (box[0] - halo[0], box[1] - halo[1], box[2] + halo[2], box[3] + halo[3])
         keep_outs.append((name, box))
     problems = [f"{name} in {macro}" for name, cell in sorted(layout.spare_cells.items())
                 for macro, box in keep_outs if floorplan.overlap(cell.box, box)]
     report.result("halos", not problems,
                   f"{plural(len(keep_outs), 'macro')}, keep-out from the COMPONENTS HALO for {with_halo} and the macro"
-                  f" box for {len(keep_outs) - with_halo} (no HALO given); {len(problems)} of"
+                  f" box widened by {default_um:g} um for {len(keep_outs) - with_halo} (no HALO given); {len(problems)} of"
                   f" {len(layout.spare_cells):,} spares and ties inside", problems)
 
 
@@ -562,6 +565,7 @@ def main():
     parser.add_argument("--distance", type=float, required=True,
                         help="um, Manhattan, within which every standard cell has a spare of each kind")
     parser.add_argument("--kind", action="append", required=True, help="MASTER=COUNT of every cluster")
+    parser.add_argument("--halo", type=float, default=0.0, help="macro halo in um where the DEF gives none")
     parser.add_argument("--spread", type=float, default=10.0,
                         help="um, Manhattan, the most between cells of a cluster and from its point")
     args = parser.parse_args()
@@ -601,7 +605,7 @@ def main():
         check_ties(layout, lef, report)
         check_flops(layout, lef, report)
         check_outputs(layout, lef, report)
-        check_halos(layout, report)
+        check_halos(layout, report, args.halo)
         check_straps(layout, lef, report)
         check_reach(layout, mix, args.distance, report)
 
