@@ -536,8 +536,8 @@ include tools/equiv.mk
 
 # ---------------------------------------------------------------- sign-off
 # make signoff builds release 1.3 from the committed files: the base layout (release 1.1), the counters
-# ECO (release 1.2) and the spares ECO on it. It checks that the routed DEF of each earlier release is
-# the released one byte for byte (runs/releases.sha256), runs the project's own checks and the proof on
+# ECO (release 1.2) and the spares ECO on it. It checks that the routed DEF of each release is the
+# released one byte for byte (runs/releases.sha256), runs the project's own checks and the proof on
 # release 1.3, and then the sign-off command, and fails if any of them fails. It runs outside CI.
 # signoff-base and signoff-counters judge releases 1.1 and 1.2 on their own.
 OWN_CHECKS := check-route check-route-notch check-floorplan-routed check-stack check-slvt check-clock check-scan check-xprop equiv
@@ -550,8 +550,8 @@ signoff: $(BUILD)/spares/$(TOP).gds
 	$(MAKE) --no-print-directory signoff-spares || status=1; \
 	exit $$status
 
-# The routed DEF of releases 1.1 and 1.2, each equal to the released one
-check-releases: $(ECO_DB) $(BUILD)/counters/$(TOP).odb
+# The routed DEF of releases 1.1, 1.2 and 1.3, each equal to the released one
+check-releases: $(ECO_DB) $(BUILD)/counters/$(TOP).odb $(BUILD)/spares/$(TOP).odb
 	sha256sum -c runs/releases.sha256
 
 # A checksum that no file has must fail the comparison.

@@ -258,3 +258,30 @@ Each run that decided something has a record in this folder. Figures are at SS u
      - incremental route of the ECO (no count printed); route stage as ``signoff-fifth``
      - 0 router markers; sign-off's routing check 0 violations; no judged DRC marker
      - 16,390 + 7,960 placed (sign-off)
+   * - ``eco-spares``, trials 1 to 6 (record ``eco-spares``)
+     - work tree
+     - spares placed, not routed (clusters 91 to 159, farthest spare 76.8 to 22.1 um from its cluster)
+     - +4.1 (flow, no change)
+     - 0
+     - +13.3 (FF, flow)
+     - -
+     - -
+     - up to 3,201 cells added
+   * - ``eco-spares``, trial 7
+     - work tree
+     - spares ECO routed and extracted; spare check failed (open clock pins, 293 cell and kind pairs beyond 25 um)
+     - +3.7 (flow)
+     - 0
+     - +13.4 (FF, flow)
+     - incremental route of the tie nets (no count printed)
+     - 0 router markers
+     - 2,635 spare and tie cells added, 55,992 DECAP cells
+   * - ``eco-spares``, trial 8 (release 1.3 layout)
+     - cf55329
+     - spares ECO routed and extracted; every own check passes; sign-off trials of frozen, structure, equiv, rtl, gatesim, crossings and timing pass
+     - +3.7 (flow)
+     - 0
+     - +13.4 (FF, flow)
+     - incremental route of the tie nets (no count printed)
+     - 0 router markers
+     - 16,623 + 7,960 placed (own check), 2,821 spare and tie cells and 55,900 DECAP cells added
