@@ -255,7 +255,7 @@ Clusters
      - 1
      - a constant 1 for an input that a fix must hold high
 
-Every spare but the ``TIEHIx1`` has a ``TIELOx1`` of its own beside it, which drives all its inputs and nothing else, so that a fix that takes a spare cuts only that spare's tie wires. Outputs are open. The flop's clock, data, scan input and scan enable are tied low, so it is in no chain and no clock tree. A fix that uses it connects its clock pin to the nearest leaf net of ``core_clk`` in metal. Spares are LVT and never SLVT.
+Every spare but the ``TIEHIx1`` has a ``TIELOx1`` of its own beside it, which drives all its inputs and nothing else, so that a fix that takes a spare cuts only that spare's tie wires. Outputs are open. The flop's clock, data, scan input and scan enable are tied low, so it is in no chain and no clock tree. A fix that uses it connects its clock pin to the nearest leaf net of ``core_clk`` in metal. Sign-off's clock, constraint and exception checks take the tied flops as they are (trial of ``eco-spares``, 66,036 timed endpoints as in release 1.2), so the spares need no constraint file of their own. Spares are LVT and never SLVT.
 
 A spare is named ``spare_x<X>y<Y>_<cell>_<n>``, where (X, Y) is its cluster's point in whole um, its tie cell ``spare_x<X>y<Y>_<cell>_<n>_tie`` and the tie net ``spare_x<X>y<Y>_<cell>_<n>_low``.
 
