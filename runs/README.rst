@@ -285,3 +285,12 @@ Each run that decided something has a record in this folder. Figures are at SS u
      - incremental route of the tie nets (no count printed)
      - 0 router markers
      - 16,623 + 7,960 placed (own check), 2,821 spare and tie cells and 55,900 DECAP cells added
+   * - ``signoff-spares`` (release 1.3)
+     - d8cc88c
+     - clean checkout through base, counters ECO and spares ECO: release checksums, own checks, proof, whole sign-off (SIGNOFF PASS, 28 checks)
+     - +3.7 (flow), +34.7 (sign-off)
+     - 0
+     - +13.4 (FF, flow), +11.6 (sign-off)
+     - incremental route of the tie nets (no count printed); route stage as ``signoff-fifth``
+     - 0 router markers; sign-off's routing check 0 violations; no judged DRC marker
+     - 16,623 + 7,960 placed (sign-off)

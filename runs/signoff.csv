@@ -29,3 +29,18 @@ goatfish_rnm_counters,setup_slack_ns,0.034581
 goatfish_rnm_counters,synth_cells,92499
 goatfish_rnm_counters,timed_endpoints,66036
 goatfish_rnm_counters,wire_length_um,1.33554e+06
+goatfish_rnm_spares,bench_cycles,4033
+goatfish_rnm_spares,bench_throughput_pct,100
+goatfish_rnm_spares,cell_area_um2,16622.6
+goatfish_rnm_spares,core_area_um2,48540.9
+goatfish_rnm_spares,die_area_um2,49497.4
+goatfish_rnm_spares,excepted_endpoints,340
+goatfish_rnm_spares,exceptions,18
+goatfish_rnm_spares,hold_slack_ns,0.011571
+goatfish_rnm_spares,max_delays_ns,0.87
+goatfish_rnm_spares,period_ns,0.87
+goatfish_rnm_spares,power_mw,241.261
+goatfish_rnm_spares,setup_slack_ns,0.034685
+goatfish_rnm_spares,synth_cells,92499
+goatfish_rnm_spares,timed_endpoints,66036
+goatfish_rnm_spares,wire_length_um,1.33636e+06
