@@ -398,7 +398,8 @@ $(FIGURES_DIR)/signoff_out.sha256: signoff-out-listing
 	  done; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "hash: $(SIGNOFF_OUT) changed"; fi
 
-FIGURES = python3 scripts/integration_figures.py --netlist $(SO_DIR)/$(TOP).v $(FIGURE_CLOCKS:%=--clock %)
+FIGURES = python3 scripts/integration_figures.py --netlist $(SO_DIR)/$(TOP).v $(FIGURE_CLOCKS:%=--clock %) \
+          $(if $(SCAN_SPARES),--spare '$(SCAN_SPARES)')
 
 integration-figures: $(FIGURES_DIR)/figures.txt
 
@@ -504,8 +505,8 @@ XPROP_RTL ?= $(RTL_FILES)
 XPROP_SOURCES = --rtl $(XPROP_RTL) --rtl-cell tb/cells/ICGx1_ASAP7_75t_L.sv $(SRAMS:%=--macro macros/%.sv) \
                 --bench tests/xprop_tb.sv --rtl-sim '$(CHECK_RTL_SIM)'
 
-# Scan flops matching SCAN_SPARES are spares, which must stay off the chains.
-SCAN_SPARES ?=
+# Scan flops matching SCAN_SPARES are spares, which must stay off the chains. The spares stage has them.
+SCAN_SPARES ?= $(if $(filter spares,$(SIGNOFF_STAGE)),spare_*)
 check-scan:
 	mkdir -p $(BUILD)/check_scan
 	python3 scripts/check_scan.py $(NETLIST) --cells $(CELL_MODELS) $(SRAMS:%=--macro macros/%.sv) \

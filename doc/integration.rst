@@ -14,7 +14,8 @@ Release 1.3 adds spare cells and DECAP fill to release 1.2's layout for tape-out
 - Setup and hold of the block at sign-off are those of release 1.2 within 2% of the period (run record ``signoff-spares``). The port timing of the views changed by at most 12.6 ps, on the setup of ``dec_imm[71]`` at SS, and by more than 1 ps in 110 of 6,520 tables, because the router moved the wires of 606 nets beside the new tie nets (run record ``views-spares``). Time the decode inputs on the views of release 1.3.
 - The netlist gains 1,456 spare cells and their 1,365 tie cells, all named ``spare_*``, in 91 clusters. Their inputs are tied low, their outputs are open, and the 91 spare ``SDFHx1`` are in no scan chain and on no clock (``figures.txt`` and the scan chains are otherwise as before). Treat them as part of the block. A later metal-only fix may wire some of them in, and comes with its own views.
 - The GDS and DEF hold 55,900 DECAP cells in the row gaps, about 158 pF between ``VDD`` and ``VSS`` (an estimate). They are physical cells only, so the netlist and the Liberty views leave them out, as they leave out fill and tap cells.
-- Leakage rises by the spares' own leakage. The kit has no Liberty model of the DECAP cells, so no power figure counts their leakage.
+- ``make integration-figures SIGNOFF_STAGE=spares`` on release 1.3, with the output of its sign-off run ``signoff-spares``, gives the figures of the tables below within 1 ps for every clock insertion and skew, 0.1 mA for every strap current and 0.1 mW for the total power. The tables keep the figures of release 1.1.
+- Leakage rises by the spares' own leakage, from 3.366 to 3.368 mW at TT by sign-off's power check. The kit has no Liberty model of the DECAP cells, so no power figure counts their leakage.
 
 Outline and pins
 ----------------

@@ -297,7 +297,7 @@ def clock_section(clock_files):
 
 # ---------------------------------------------------------------- scan chains
 
-def scan_section(netlist_path):
+def scan_section(netlist_path, spare_pattern=None):
     lines = ["Scan chains", "===========", f"source: {netlist_path}, traced by scripts/check_scan.py", ""]
     if not os.path.isfile(netlist_path):
         fail("scan", f"{netlist_path} does not exist")
@@ -308,7 +308,7 @@ def scan_section(netlist_path):
     except (NetlistError, ValueError, IndexError) as error:
         fail("scan", f"{netlist_path}: {error}")
         return lines
-    chains = scan.trace(netlist)
+    chains = scan.trace(netlist, spare_pattern)
     if chains is None or scan.failures:
         fail("scan", f"the chains do not trace: {', '.join(scan.failures) or 'ports missing'}")
         return lines
@@ -461,6 +461,7 @@ def main():
     parser.add_argument("--signoff", required=True, help="sign-off report folder with the static IR output")
     parser.add_argument("--stage", required=True, help="name of the stage, for the header")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--spare", help="instance pattern of spare scan flops, which stay off the chains")
     args = parser.parse_args()
 
     start = time.time()
@@ -496,7 +497,7 @@ def main():
 
     if len(args.clock) == len(CORNERS):
         sections.append(clock_section(args.clock))
-    sections.append(scan_section(args.netlist))
+    sections.append(scan_section(args.netlist, args.spare))
     sections.append(power_section(args.signoff, supplies, units, args.def_file, def_digest))
 
     header = [f"Integration figures of goatfish_rnm, stage {args.stage}",
