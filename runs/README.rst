@@ -294,3 +294,12 @@ Each run that decided something has a record in this folder. Figures are at SS u
      - incremental route of the tie nets (no count printed); route stage as ``signoff-fifth``
      - 0 router markers; sign-off's routing check 0 violations; no judged DRC marker
      - 16,623 + 7,960 placed (sign-off)
+   * - ``views-spares`` (release 1.3 views)
+     - 4368689
+     - hand-off views of the spares ECO, 15 of 15 view checks; Liberty tables against release 1.2's moved by at most 12.6 ps
+     - +3.7 (flow)
+     - 0
+     - +13.4 (FF, flow)
+     - -
+     - 0 router markers
+     - 16,623 + 7,960 placed (own check)
