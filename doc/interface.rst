@@ -391,7 +391,8 @@ A transfer gets ERROR, and changes nothing, when:
 * ``ahb_hsize`` is not 2 or the address is not a multiple of 4,
 * the address is not in the register table, or a write names a read-only register,
 * the core is in reset or initializing (until the fabric side has seen the core ready, up to four ``fabric_clk`` cycles after STATUS.ready rises),
-* a CONST_LO or CONST_HI write names an entry that is valid or referenced (see below).
+* a CONST_LO or CONST_HI write names an entry that is valid or referenced (see below),
+* from release 1.4, an ECC_INJECT write with bit 8 set names a bit above 45 (section ECC_INJECT from release 1.4).
 
 Registers
 ---------
@@ -469,7 +470,7 @@ Addresses are byte addresses. Unused bits read as 0 and are ignored on writes. E
 
 In release 1.1, counters wrap at 2\ :sup:`32`. A write to ECC_COUNT or a FOLD counter sets it to 0, and counts from groups renamed while the write crosses may land before or after the clear. Release 1.2 loads the written value and stops at the top instead (section Counters from release 1.2).
 
-ECC_INJECT: a write with bit 8 set arms the injection. The next code word that the free list writes from its gather buffers (not the words written at initialization) is stored with bit [5:0] inverted, and bit 8 then clears. Bits 0 to 39 are the four register numbers (register r of the word in bits 10r+9 to 10r) and bits 40 to 45 the check bits. Each time that word is read into a head buffer, the error is corrected, the registers come out right, and ECC_COUNT advances by one. A restore can read the word again, so one injection can count more than once. A bit number above 45 inverts nothing but still disarms.
+ECC_INJECT: a write with bit 8 set arms the injection. The next code word that the free list writes from its gather buffers (not the words written at initialization) is stored with bit [5:0] inverted, and bit 8 then clears. Bits 0 to 39 are the four register numbers (register r of the word in bits 10r+9 to 10r) and bits 40 to 45 the check bits. Each time that word is read into a head buffer, the error is corrected, the registers come out right, and ECC_COUNT advances by one. A restore can read the word again, so one injection can count more than once. A bit number above 45 inverts nothing but still disarms. Release 1.4 refuses such a write instead (section ECC_INJECT from release 1.4).
 
 Counters from release 1.2
 -------------------------
@@ -497,6 +498,31 @@ N is, for a fold counter, the number of slots of the renamed group whose new map
 A write is performed in one ``core_clk`` cycle, after the address phase and before ``ahb_hreadyout`` rises for it. If a group is renamed, or an error is corrected, in that same cycle, the write wins and that cycle's count is lost. Groups renamed and errors corrected in earlier cycles are counted into the old value, which the write replaces. Those in later cycles are counted from W. Seen from the bus, a read that follows the write therefore returns min(W + C, 0xFFFF_FFFF), where C counts at least what was renamed or corrected after the write completed and at most what was renamed or corrected after its address phase.
 
 A read returns the value in the cycle in which the core performs it, and the order between a read and a count in that cycle is free. A core reset sets every counter to 0. A fabric reset changes no counter, and a write that has reached the core half when the fabric reset is asserted is performed with its whole value or not at all. A group squashed by a flush before it reaches dispatch may or may not have been counted, as in release 1.1.
+
+ECC_INJECT from release 1.4
+---------------------------
+
+Release 1.4 changes one case of a write to ECC_INJECT, and nothing else. The text above describes releases 1.1 to 1.3. In release 1.1 a write with bit 8 set and a bit number above 45 arms an injection that inverts nothing, so software that tests the correction gets OKAY and sees no corrected error. In release 1.4 such a write is refused.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Write to ECC_INJECT
+     - Response
+     - Effect
+   * - bit 8 set, bits [5:0] from 0 to 45
+     - OKAY
+     - arms the injection at that bit, as in release 1.1
+   * - bit 8 set, bits [5:0] from 46 to 63
+     - ERROR
+     - none: ECC_INJECT keeps its value, armed or not, with its bit number
+   * - bit 8 clear, any bit number
+     - OKAY
+     - disarms, and bits [5:0] take the written value, as in release 1.1
+
+A refused write is the two-cycle ERROR response of any refused transfer. An injection armed before it stays armed and is carried out by the next code word that the free list writes, after which bit 8 clears as in release 1.1. A read of ECC_INJECT, and every other register, the counters of release 1.2 included, behave as in release 1.3.
+
+The resets apply as for any write. During a core reset, and while the core initializes, the write gets ERROR because the core is not ready, whatever its bits. A write that starts in the first cycle after a fabric reset ends is refused or performed as the table says.
 
 Constant table
 --------------
