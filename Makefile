@@ -846,3 +846,93 @@ README_STAGE ?= place
 .PHONY: report-stages
 report-stages:
 	REPORT_STAGE=$(README_STAGE) $(PNR) flow/report_stages.tcl 2>&1 | tee $(BUILD)/$(README_STAGE)/stages.log
+
+# ---------------------------------------------------------------- release 1.4: metal-only fix of ECC_INJECT
+# Release 1.3's layout stays as it is apart from the metal layers. The fix takes spare cells of release 1.3
+# and cuts only their tie nets; the router routes the fix's nets alone, with every other wire held
+# (build/inject). The RTL, model and bench patches in eco/inject apply after those of eco/counters to a copy
+# of the sources in build/inject/src. signoff/goatfish_rnm_inject.toml judges the result against the same
+# limits.
+
+.PHONY: inject inject-src inject-synth inject-bench
+
+INJECT := $(BUILD)/inject
+INJECT_SRC := $(INJECT)/src
+INJECT_JSON := $(INJECT)/design.json
+INJECT_PATCHES := $(sort $(wildcard eco/inject/*.patch))
+INJECT_SYNTH := $(INJECT)/synth/$(TOP).v
+INJECT_DB := $(INJECT)/$(TOP).odb
+PNR_DIR += $(INJECT)
+
+# Extra distance (um) that the fix accepts to a spare whose cluster keeps a second spare of its kind
+export INJECT_SPARE_DETOUR := 10
+
+# the netlist edits on release 1.3's routed database, the spares used and the fix's nets and pins
+$(INJECT)/route/fix_pins.tsv $(INJECT)/route/fix_nets.txt: $(INJECT)/route/patched.def
+$(INJECT)/route/patched.def: $(call hashed,$(SPARES_DB) flow/setup.tcl flow/eco_inject.tcl)
+	mkdir -p $(@D)
+	$(PNR) flow/eco_inject.tcl 2>&1 | tee $(@D)/eco_inject.log
+
+# the wiring to the pins that left their nets cut back
+$(INJECT)/route/pruned.def: $(call hashed,$(INJECT)/route/patched.def $(INJECT)/route/fix_pins.tsv scripts/eco_prune.py)
+	python3 scripts/eco_prune.py $(INJECT)/route/patched.def --pins $(INJECT)/route/fix_pins.tsv --lef $(TECH7_LEF) \
+	    --output $@ 2>&1 | tee $(@D)/eco_prune.log
+
+# the fix's nets routed with every other wire held
+$(INJECT)/route/fix_routed.def: $(call hashed,$(INJECT)/route/pruned.def $(INJECT)/route/fix_nets.txt flow/eco_inject_route.tcl)
+	$(DROUTE) flow/eco_inject_route.tcl 2>&1 | tee $(@D)/eco_inject_route.log
+
+# the fix's wiring in the patched DEF; every piece that it adds or takes away lies on INJECT_LAYERS
+export INJECT_LAYERS := M1,V1,M2,V2,M3
+$(INJECT)/route/routed.def: $(call hashed,$(INJECT)/route/fix_routed.def scripts/eco_splice.py)
+	python3 scripts/eco_splice.py $(INJECT)/route/pruned.def $(INJECT)/route/fix_routed.def \
+	    --nets $(INJECT)/route/fix_nets.txt --layers $(INJECT_LAYERS) --branches $(INJECT)/route/branches.tsv \
+	    --output $@ 2>&1 | tee $(@D)/eco_splice.log
+
+$(INJECT_DB): $(call hashed,$(INJECT)/route/routed.def $(INJECT)/route/drc.rpt $(SDC_FILE) flow/setup.tcl flow/finish.tcl)
+	ROUTE_DIR=$(INJECT)/route STAGE=inject $(PNR) flow/finish.tcl 2>&1 | tee $(@D)/finish.log
+
+inject: $(INJECT_DB) $(INJECT)/$(TOP).gds
+
+# worst paths through the spares that the fix took, on its extracted wires
+.PHONY: inject-report
+inject-report: $(INJECT_DB)
+	$(PNR) flow/report_inject.tcl 2>&1 | tee $(INJECT)/report_inject.log
+
+# The copy is made afresh and patched, release 1.2's patches first; its RTL checksum file changes only
+# when the patched RTL does.
+$(INJECT_JSON): $(call hashed,$(COUNTERS_PATCHES) $(INJECT_PATCHES) $(COUNTERS_COPIED) scripts/eco_design.py)
+	rm -rf $(INJECT_SRC)
+	mkdir -p $(INJECT_SRC)
+	cp -r rtl tb model design.json $(INJECT_SRC)/
+	for patch in $(COUNTERS_PATCHES) $(INJECT_PATCHES); do \
+	  echo "inject: applying $$patch"; \
+	  patch -p1 --no-backup-if-mismatch -d $(INJECT_SRC) < $$patch; \
+	done
+	python3 scripts/eco_design.py $(INJECT_SRC) $@
+	( cd $(INJECT_SRC) && find rtl -type f | sort | xargs sha256sum ) > $(INJECT)/rtl.sha256.new
+	if cmp -s $(INJECT)/rtl.sha256.new $(INJECT)/rtl.sha256; then rm $(INJECT)/rtl.sha256.new; \
+	  else mv $(INJECT)/rtl.sha256.new $(INJECT)/rtl.sha256; echo "inject: patched RTL changed"; fi
+
+$(INJECT)/rtl.sha256: | $(INJECT_JSON)
+
+# RTL files of the patched copy, read when a recipe runs
+inject_rtl = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(INJECT_JSON)"))["files"]))')
+
+inject-src: $(INJECT_JSON)
+inject-synth: $(INJECT_SYNTH)
+
+inject-bench: $(INJECT_JSON)
+	$(MAKE) --no-print-directory bench DESIGN_JSON=$(INJECT_JSON) BENCH_DIR=$(INJECT)/bench
+
+# The patched RTL's synthesis, which sign-off's equiv compares with and the proof takes for hints. The
+# layout does not come from it: the fix is drawn by hand with spares.
+$(INJECT_SYNTH): $(INJECT)/rtl.sha256 $(call hashed,$(SDC_FILE) tools/synth.tcl) $(TECH7_LEF)
+	mkdir -p $(@D)
+	RTL_FILES="$(inject_rtl)" SYNTH_DIR=$(@D) $(SYNTH) 2>&1 | tee $(@D)/synth.log
+
+# proof of the fix's netlist against the patched RTL, with the patched synthesis as hints
+.PHONY: inject-equiv
+inject-equiv: $(INJECT_DB) $(INJECT_SYNTH)
+	$(MAKE) --no-print-directory equiv NETLIST=$(INJECT)/$(TOP).v EQUIV_RTL="$(inject_rtl)" \
+	    EQUIV_SYNTH=$(INJECT)/synth
