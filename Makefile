@@ -936,3 +936,22 @@ $(INJECT_SYNTH): $(INJECT)/rtl.sha256 $(call hashed,$(SDC_FILE) tools/synth.tcl)
 inject-equiv: $(INJECT_DB) $(INJECT_SYNTH)
 	$(MAKE) --no-print-directory equiv NETLIST=$(INJECT)/$(TOP).v EQUIV_RTL="$(inject_rtl)" \
 	    EQUIV_SYNTH=$(INJECT)/synth
+
+# The spares that the fix took, connected as its list says; every other spare still tied and open; the
+# reach of the spares that are left, by kind
+.PHONY: check-inject-spares check-spares-used-bad
+check-inject-spares: $(INJECT_DB)
+	$(CHECK_SPARES) --used $(INJECT)/route/spares_used.tsv $(INJECT)/$(TOP).def 2>&1 | tee $(INJECT)/check_spares.log
+
+# A fix on the spares of a small DEF: the fix as wired passes, and each fault of the bad list is found.
+check-spares-used-bad:
+	mkdir -p $(BUILD)/check_bad
+	python3 tests/cases/spares_used_bad.py --good $(BUILD)/check_bad/spares_used_good.def $(BUILD)/check_bad/spares_used_good.tsv
+	$(CHECK_SPARES) --used $(BUILD)/check_bad/spares_used_good.tsv $(BUILD)/check_bad/spares_used_good.def 2>&1 \
+	    | tee $(BUILD)/check_bad/spares_used_good.log
+	python3 tests/cases/spares_used_bad.py $(BUILD)/check_bad/spares_used_bad.def $(BUILD)/check_bad/spares_used_bad.tsv
+	$(call expect_failures,spares_used_bad,$(CHECK_SPARES) --used $(BUILD)/check_bad/spares_used_bad.tsv \
+	    $(BUILD)/check_bad/spares_used_bad.def)
+	sed -n 's/^check_spares: used fault: //p' $(BUILD)/check_bad/spares_used_bad.log \
+	    | diff tests/cases/spares_used_bad_faults.expected -
+	@echo "spares_used_bad: every listed fault was found"

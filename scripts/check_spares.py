@@ -5,7 +5,7 @@ import argparse
 import re
 import sys
 import time
-from collections import Counter, defaultdict
+from collections import Counter, defaultdict, namedtuple
 
 import check_floorplan as floorplan
 
@@ -21,6 +21,8 @@ CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 STRIPE = re.compile(r"(?:ROUTED|NEW|FIXED|COVER|SHIELD)\s+(\w+)\s+(\d+)\s+\+\s+SHAPE\s+STRIPE\s+"
                     r"\(\s*(-?\d+)\s+(-?\d+)\s*(?:-?\d+\s*)?\)\s+\(\s*(\S+)\s+(\S+)")
 SHOWN = 3
+
+UsedPin = namedtuple("UsedPin", "line spare master pin net")
 
 start_time = time.time()
 CheckError = floorplan.CheckError
@@ -94,19 +96,23 @@ class Layout:
         self.nets = {}
         self.pin_net = {}
         self.component_nets = defaultdict(set)
+        self.masters = {}
+        self.ports = {}
 
 
-def read_def(path, lef):
+def read_def(path, lef, wanted=frozenset()):
     layout = Layout()
     section = None
     pending = []
     net_name = None
     net_text = []
     in_connections = False
+    in_pins = False
+    port = None
 
     def close_net():
         text = " ".join(net_text)
-        if "spare_" in text or "spare_" in net_name:
+        if "spare_" in text or "spare_" in net_name or net_name in wanted:
             connections = CONNECTION.findall(text)
             layout.nets[net_name] = connections
             for component, pin in connections:
@@ -120,6 +126,19 @@ def read_def(path, lef):
                 if not words:
                     continue
                 key = words[0]
+
+                # note port directions, read quietly
+                if in_pins:
+                    if key == "-" and len(words) > 1:
+                        port = words[1]
+                    if "DIRECTION" in words[:-1] and port is not None:
+                        layout.ports[port] = words[words.index("DIRECTION") + 1]
+                    if words[:2] == ["END", "PINS"]:
+                        in_pins = False
+                    continue
+                if key == "PINS" and len(words) == 3 and words[2] == ";":
+                    in_pins = True
+                    continue
                 if key in ("COMPONENTS", "SPECIALNETS", "NETS") and len(words) == 3 and words[2] == ";":
                     section = key
                     layout.declared[key] = int(words[1])
@@ -228,6 +247,7 @@ def read_component(words, layout, lef):
     if kind.startswith(PHYSICAL_CLASSES):
         layout.classes["physical"] += 1
         return
+    layout.masters[name] = master
     if location is None:
         raise CheckError(f"{name} ({master}) is not placed")
 
@@ -347,12 +367,13 @@ def check_vt(layout, report):
                   f"{len(problems)} of {len(layout.spare_cells):,} spares and ties not LVT", problems)
 
 
-def tie_faults(layout, lef, cell, inputs):
-    """Faults of one spare's inputs against its own tie cell and tie net."""
+def tie_faults(layout, lef, cell, inputs, listed=()):
+    """Faults of one spare's inputs against its own tie cell and tie net. Pins that a fix lists are
+    judged by the used rule, and a used spare with no input left may have lost its tie net."""
     faults = []
     net = f"{cell.name}_low"
     tie = layout.spare_cells.get(f"{cell.name}_tie")
-    expected = {(cell.name, pin) for pin in inputs}
+    expected = {(cell.name, pin) for pin in list(inputs) + list(listed)}
     if tie is None:
         faults.append("no tie cell")
     else:
@@ -363,7 +384,8 @@ def tie_faults(layout, lef, cell, inputs):
             faults.append(f"{pin} on {found or 'no net'}")
     connections = set(layout.nets.get(net, []))
     if not connections:
-        faults.append(f"no net {net}")
+        if inputs:
+            faults.append(f"no net {net}")
     else:
         extra = sorted(f"{component} {pin}" for component, pin in connections - expected)
         if extra:
@@ -371,9 +393,99 @@ def tie_faults(layout, lef, cell, inputs):
     return faults
 
 
-def check_ties(layout, lef, report):
+def read_used(path):
+    rows = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.rstrip("\r\n")
+            if not text.strip() or text.lstrip().startswith("#"):
+                continue
+            fields = [field.strip() for field in text.split("\t")]
+            if len(fields) != 4 or not all(fields):
+                raise CheckError(f"{path} line {number}: not spare, master, pin and net separated by tabs")
+            rows.append(UsedPin(number, *fields))
+    return rows
+
+
+def listed_pins(rows):
+    listed = defaultdict(dict)
+    for row in rows:
+        listed[row.spare].setdefault(row.pin, row.net)
+    return listed
+
+
+def drivers_of(layout, lef, net):
+    drivers = []
+    for component, pin in layout.nets.get(net, []):
+        if component == "PIN":
+            if layout.ports.get(pin) == "INPUT":
+                drivers.append(f"port {pin}")
+            continue
+        master = layout.masters.get(component)
+        info = lef.macros[master]["pins"].get(pin) if master else None
+        if info is not None and info["direction"] == "OUTPUT":
+            drivers.append(f"{component} {pin}")
+    return drivers
+
+
+def check_used(layout, lef, rows, report):
     problems = []
-    spares = ties = 0
+    seen = {}
+    tie_nets = {f"{name[:-len('_tie')]}_low" for name, cell in layout.spare_cells.items() if cell.tie}
+
+    # compare each listed pin with the DEF
+    for row in rows:
+        key = (row.spare, row.pin)
+        cell = layout.spare_cells.get(row.spare)
+        if key in seen:
+            problems.append(f"{row.spare} {row.pin} listed again on line {row.line}"
+                            + ("" if seen[key] == row.net else f", on {row.net} after {seen[key]}"))
+            continue
+        seen[key] = row.net
+        if cell is None or cell.tie or cell.cluster is None:
+            problems.append(f"{row.spare} is " + ("a tie cell" if cell and cell.tie else "not a spare of the DEF"))
+            continue
+        if cell.master != row.master:
+            problems.append(f"{row.spare} is {cell.master} in the DEF, listed as {row.master}")
+            continue
+        if row.pin not in signal_pins(lef, cell.master, "INPUT") + signal_pins(lef, cell.master, "OUTPUT"):
+            problems.append(f"{row.spare} has no signal pin {row.pin}")
+            continue
+        found = layout.pin_net.get(key)
+        own_tie = f"{row.spare}_low"
+        if found != row.net:
+            problems.append(f"{row.spare} {row.pin} on {found or 'no net'}, listed on {row.net}")
+        elif row.net in tie_nets or row.net == own_tie:
+            problems.append(f"{row.spare} {row.pin} listed on the tie net {row.net}")
+        elif key in layout.nets.get(own_tie, []):
+            problems.append(f"{row.spare} {row.pin} is on {row.net} and still on its tie net {own_tie}")
+
+    # count the drivers of each listed net
+    nets = list(dict.fromkeys(row.net for row in rows))
+    for net in nets:
+        if net not in layout.nets:
+            problems.append(f"net {net} is not in the DEF")
+            continue
+        drivers = drivers_of(layout, lef, net)
+        if not drivers:
+            problems.append(f"{net} has no driver")
+        elif len(drivers) > 1:
+            problems.append(f"{net} has {len(drivers)} drivers: {', '.join(drivers)}")
+        else:
+            say(f"used: {net} driven by {drivers[0]}, {plural(len(layout.nets[net]) - 1, 'other pin')}")
+
+    for problem in problems:
+        say(f"used fault: {problem}")
+    spares = len({row.spare for row in rows})
+    report.result("used", bool(rows) and not problems,
+                  f"{plural(len(rows), 'pin')} of {plural(spares, 'spare')} listed on {plural(len(nets), 'net')};"
+                  + (f" {plural(len(problems), 'fault')}" if rows else " the list names no spare"),
+                  problems)
+
+
+def check_ties(layout, lef, report, listed=None):
+    problems = []
+    spares = ties = used = 0
     for name, cell in sorted(layout.spare_cells.items()):
         if cell.cluster is None:
             continue
@@ -394,24 +506,31 @@ def check_ties(layout, lef, report):
             if not inputs or is_flop(lef, cell.master):
                 continue
             spares += 1
-            faults = tie_faults(layout, lef, cell, inputs)
+            pins = (listed or {}).get(name, {})
+            used += bool(pins)
+            faults = tie_faults(layout, lef, cell, [pin for pin in inputs if pin not in pins],
+                                [pin for pin in inputs if pin in pins])
         if faults:
             problems.append(f"{name}: {', '.join(faults)}")
+    scope = f" ({used} of them used, on their unlisted inputs)" if listed is not None else ""
     report.result("ties", not problems,
-                  f"{plural(ties, 'tie')}, inputs of {plural(spares, 'spare')} other than flops;"
+                  f"{plural(ties, 'tie')}, inputs of {plural(spares, 'spare')} other than flops{scope};"
                   f" {plural(len(problems), 'cell')} at fault", problems)
 
 
-def check_flops(layout, lef, report):
+def check_flops(layout, lef, report, listed=None):
     problems = []
     flops = 0
     for name, cell in sorted(layout.spare_cells.items()):
         if cell.cluster is None or cell.tie or not is_flop(lef, cell.master):
             continue
         flops += 1
-        inputs = signal_pins(lef, cell.master, "INPUT")
-        faults = tie_faults(layout, lef, cell, inputs)
-        expected = {f"{name}_low"} | {layout.pin_net.get((name, pin)) for pin in inputs}
+        pins = (listed or {}).get(name, {})
+        inputs = [pin for pin in signal_pins(lef, cell.master, "INPUT") if pin not in pins]
+        faults = tie_faults(layout, lef, cell, inputs,
+                            [pin for pin in signal_pins(lef, cell.master, "INPUT") if pin in pins])
+        expected = ({f"{name}_low"} | {layout.pin_net.get((name, pin)) for pin in inputs}
+                    | {layout.pin_net.get((name, pin)) for pin in pins})
         stray = sorted(layout.component_nets.get(name, set()) - expected)
         if stray:
             faults.append(f"on {', '.join(stray)}")
@@ -421,13 +540,15 @@ def check_flops(layout, lef, report):
                   f"{plural(flops, 'spare flop')}; {len(problems)} not tied low or on another net", problems)
 
 
-def check_outputs(layout, lef, report):
+def check_outputs(layout, lef, report, listed=None):
     problems = []
     outputs = 0
     for name, cell in sorted(layout.spare_cells.items()):
         if cell.tie:
             continue
         for pin in signal_pins(lef, cell.master, "OUTPUT"):
+            if pin in (listed or {}).get(name, {}):
+                continue
             outputs += 1
             net = layout.pin_net.get((name, pin))
             if net is not None:
@@ -512,7 +633,9 @@ def nearest(points, targets, bucket):
     return distances
 
 
-def check_reach(layout, mix, distance_um, report):
+def check_reach(layout, mix, distance_um, report, used=None):
+    if used is not None:
+        return check_reach_left(layout, mix, distance_um, report, used)
     units = layout.units
     limit = distance_um * units
     by_kind = defaultdict(list)
@@ -542,6 +665,59 @@ def check_reach(layout, mix, distance_um, report):
                   f" {plural(far_pairs, 'cell and kind pair')} beyond {distance_um:g} um", problems)
 
 
+def check_reach_left(layout, mix, distance_um, report, used):
+    units = layout.units
+    limit = distance_um * units
+    every, left = defaultdict(list), defaultdict(list)
+    for name, cell in layout.spare_cells.items():
+        if not cell.tie and cell.kind in mix:
+            every[cell.kind].append(cell.centre)
+            if name not in used:
+                left[cell.kind].append(cell.centre)
+    problems = []
+    figures = []
+    over = []
+    far_pairs = 0
+    for kind in mix:
+        distances = nearest(left[kind], layout.target_points, 5 * units)
+        if not distances:
+            say(f"reach: {kind}: no standard cells to serve")
+            continue
+        if distances[0] is None:
+            far_pairs += len(distances)
+            over.append(f"{kind} (none left)")
+            figures.append(f"{kind} none")
+            say(f"reach: {kind}: none of {len(every[kind])} spares left")
+            continue
+        far = [at for at, value in enumerate(distances) if value > limit]
+        worst = max(range(len(distances)), key=distances.__getitem__)
+        far_pairs += len(far)
+        figures.append(f"{kind} {um(distances[worst], units)} um")
+        problems += [f"{layout.target_names[at]}: nearest {kind} {um(distances[at], units)} um" for at in far[:SHOWN]]
+
+        # compare with every spare of the kinds that the fix took from
+        before = served = ""
+        if len(left[kind]) < len(every[kind]):
+            whole = nearest(every[kind], layout.target_points, 5 * units)
+            before = f", {um(max(whole), units)} um with every spare"
+            lost = [at for at in range(len(whole)) if distances[at] > whole[at]]
+            if lost:
+                moved = max(lost, key=distances.__getitem__)
+                served = (f"; {plural(len(lost), 'cell')} served by the used spares, now up to"
+                          f" {um(distances[moved], units)} um ({layout.target_names[moved]})")
+        if far:
+            over.append(f"{kind} {um(distances[worst], units)} um{before}")
+        say(f"reach: {kind}: {len(left[kind])} of {len(every[kind])} spares left,"
+            f" worst {um(distances[worst], units)} um ({layout.target_names[worst]}){before},"
+            f" {plural(len(far), 'cell')} beyond {distance_um:g} um{served}")
+    say(f"reach left: {', '.join(figures)}")
+    message = (f"{len(layout.target_points):,} standard cells, {len(mix)} kinds of the spares left,"
+               f" {plural(far_pairs, 'cell and kind pair')} beyond {distance_um:g} um")
+    if over:
+        message += f"; {plural(len(over), 'kind')} over: {'; '.join(over)}"
+    report.result("reach", bool(layout.target_points) and not problems and not over, message, problems)
+
+
 # ---------------------------------------------------------------- main
 
 def parse_mix(values, lef):
@@ -568,6 +744,7 @@ def main():
     parser.add_argument("--halo", type=float, default=0.0, help="macro halo in um where the DEF gives none")
     parser.add_argument("--spread", type=float, default=10.0,
                         help="um, Manhattan, the most between cells of a cluster and from its point")
+    parser.add_argument("--used", help="TSV of the spare pins that a metal fix connects: spare, master, pin, net")
     args = parser.parse_args()
 
     report = Report()
@@ -578,11 +755,17 @@ def main():
         say(f"read {len(args.lef)} LEF files, {len(lef.macros)} masters")
         mix = parse_mix(args.kind, lef)
         say(f"mix of {len(mix)} kinds, {sum(mix.values())} spares a cluster; reach {args.distance:g} um")
+        rows = None
+        if args.used:
+            rows = read_used(args.used)
+            spares = len({row.spare for row in rows})
+            say(f"read {args.used}: {plural(len(rows), 'pin')} of {plural(spares, 'used spare')}")
     except (OSError, CheckError, ValueError, IndexError) as error:
         report.result("input", False, f"{type(error).__name__}: {error}")
         return 1
+    listed = listed_pins(rows) if rows is not None else None
     try:
-        layout = read_def(args.def_file, lef)
+        layout = read_def(args.def_file, lef, frozenset(row.net for row in rows or ()))
     except (OSError, CheckError, ValueError, IndexError, KeyError) as error:
         report.result("def", False, f"{type(error).__name__}: {error}")
         return 1
@@ -594,7 +777,9 @@ def main():
 
     if not layout.spare_cells:
         report.result("mix", False, "no spare cells in the DEF")
-        check_reach(layout, mix, args.distance, report)
+        if rows is not None:
+            check_used(layout, lef, rows, report)
+        check_reach(layout, mix, args.distance, report, listed)
         say("names, spread, vt, ties, flops, outputs, halos and straps not checked, as there are no spare cells")
     else:
         check_names(layout, mix, report)
@@ -602,12 +787,14 @@ def main():
         check_spread(layout, clusters, args.spread, report)
         check_mix(clusters, mix, report)
         check_vt(layout, report)
-        check_ties(layout, lef, report)
-        check_flops(layout, lef, report)
-        check_outputs(layout, lef, report)
+        if rows is not None:
+            check_used(layout, lef, rows, report)
+        check_ties(layout, lef, report, listed)
+        check_flops(layout, lef, report, listed)
+        check_outputs(layout, lef, report, listed)
         check_halos(layout, report, args.halo)
         check_straps(layout, lef, report)
-        check_reach(layout, mix, args.distance, report)
+        check_reach(layout, mix, args.distance, report, listed)
 
         # counts and shares
         ties = sum(1 for cell in layout.spare_cells.values() if cell.tie)
@@ -616,6 +803,9 @@ def main():
         say(f"{len(clusters_of(layout))} clusters, {spares:,} spares, {ties:,} ties: {spares + ties:,} of {cells:,}"
             f" standard cells ({100.0 * (spares + ties) / cells:.2f}%), {layout.areas['spares']:,.1f} of"
             f" {area:,.1f} um2 of standard-cell area ({100.0 * layout.areas['spares'] / area:.2f}%)")
+        if listed is not None:
+            taken = sum(1 for name in listed if name in layout.spare_cells and not layout.spare_cells[name].tie)
+            say(f"{plural(taken, 'spare')} used by the fix, {spares - taken:,} left")
 
     say(f"{report.passed} passed, {report.failed} failed in {time.time() - start_time:.0f} s")
     return 0 if report.failed == 0 and report.passed > 0 else 1
