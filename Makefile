@@ -271,13 +271,13 @@ $(BUILD)/%/$(TOP).gds: $(call hashed,$(BUILD)/%/$(TOP).odb flow/gds.py $(TECH7_L
 	    $(LAYOUT_LEFS:%=--lef %) $(CELL_GDS:%=--gds %) 2>&1 | tee $(@D)/gds.log
 
 # ---------------------------------------------------------------- hand-off views
-# Views for the chip of the released stage (VIEWS_FROM, the spares ECO of release 1.3 by default), in build/views.
+# Views for the chip of the released stage (VIEWS_FROM, the metal fix of release 1.4 by default), in build/views.
 # Each rule depends on the checksums of its inputs, so that a view is written again only when the
 # content of one of them changes.
 
 .PHONY: check-views check-views-bad
 
-VIEWS_FROM ?= spares
+VIEWS_FROM ?= inject
 export VIEWS_FROM
 VIEWS_SRC := $(BUILD)/$(VIEWS_FROM)
 VIEWS_DIR := $(BUILD)/views
@@ -506,12 +506,14 @@ XPROP_SOURCES = --rtl $(XPROP_RTL) --rtl-cell tb/cells/ICGx1_ASAP7_75t_L.sv $(SR
                 --bench tests/xprop_tb.sv --rtl-sim '$(CHECK_RTL_SIM)'
 
 # Scan flops matching SCAN_SPARES are spares, which must stay off the chains. The spares stage has them.
-SCAN_SPARES ?= $(if $(filter spares,$(SIGNOFF_STAGE)),spare_*)
+# The scan and reset checks work in a folder of the stage's own, so that the checks of two stages can
+# run side by side.
+SCAN_SPARES ?= $(if $(filter spares inject,$(SIGNOFF_STAGE)),spare_*)
 check-scan:
-	mkdir -p $(BUILD)/check_scan
+	mkdir -p $(BUILD)/check_scan/$(SIGNOFF_STAGE)
 	python3 scripts/check_scan.py $(NETLIST) --cells $(CELL_MODELS) $(SRAMS:%=--macro macros/%.sv) \
-	    $(if $(SCAN_SPARES),--spare '$(SCAN_SPARES)') \
-	    --sim '$(CHECK_GATE_SIM)' --work $(BUILD)/check_scan 2>&1 | tee $(BUILD)/check_scan/check_scan.log
+	    $(if $(SCAN_SPARES),--spare '$(SCAN_SPARES)') --sim '$(CHECK_GATE_SIM)' --work $(BUILD)/check_scan/$(SIGNOFF_STAGE) \
+	    2>&1 | tee $(BUILD)/check_scan/$(SIGNOFF_STAGE)/check_scan.log
 
 check-scan-bad:
 	mkdir -p $(BUILD)/check_bad
@@ -520,9 +522,10 @@ check-scan-bad:
 	    --cells $(CELL_MODELS) --sim '$(CHECK_GATE_SIM)' --work $(BUILD)/check_bad/scan_bad)
 
 check-xprop:
-	mkdir -p $(BUILD)/check_xprop
+	mkdir -p $(BUILD)/check_xprop/$(SIGNOFF_STAGE)
 	python3 scripts/check_xprop.py $(XPROP_SOURCES) --netlist $(NETLIST) --cells $(CELL_MODELS) \
-	    --gate-sim '$(CHECK_GATE_SIM)' --work $(BUILD)/check_xprop 2>&1 | tee $(BUILD)/check_xprop/check_xprop.log
+	    --gate-sim '$(CHECK_GATE_SIM)' --work $(BUILD)/check_xprop/$(SIGNOFF_STAGE) 2>&1 \
+	    | tee $(BUILD)/check_xprop/$(SIGNOFF_STAGE)/check_xprop.log
 
 check-xprop-bad:
 	mkdir -p $(BUILD)/check_bad
@@ -536,19 +539,20 @@ check-xprop-bad:
 include tools/equiv.mk
 
 # ---------------------------------------------------------------- sign-off
-# make signoff builds release 1.3 from the committed files: the base layout (release 1.1), the counters
-# ECO (release 1.2) and the spares ECO on it. It checks that the routed DEF of each release is the
-# released one byte for byte (runs/releases.sha256), runs the project's own checks and the proof on
-# release 1.3, and then the sign-off command, and fails if any of them fails. It runs outside CI.
-# signoff-base and signoff-counters judge releases 1.1 and 1.2 on their own.
+# make signoff builds release 1.4 from the committed files: the base layout (release 1.1), the counters
+# ECO (release 1.2), the spares ECO (release 1.3) and the metal fix on it. It checks that the routed DEF
+# of each earlier release is the released one byte for byte (runs/releases.sha256), runs the project's
+# own checks and the proof on release 1.4, and then the sign-off command, and fails if any of them
+# fails. It runs outside CI. signoff-base, signoff-counters and signoff-spares judge releases 1.1, 1.2
+# and 1.3 on their own.
 OWN_CHECKS := check-route check-route-notch check-floorplan-routed check-stack check-slvt check-clock check-scan check-xprop equiv
 SIGNOFF_JOBS ?= 4
 
 .PHONY: signoff signoff-base check-releases check-releases-bad
-signoff: $(BUILD)/spares/$(TOP).gds
+signoff: $(BUILD)/inject/$(TOP).gds
 	@status=0; \
 	$(MAKE) --no-print-directory check-releases || { status=1; echo "signoff: check-releases failed"; }; \
-	$(MAKE) --no-print-directory signoff-spares || status=1; \
+	$(MAKE) --no-print-directory signoff-inject || status=1; \
 	exit $$status
 
 # The routed DEF of releases 1.1, 1.2 and 1.3, each equal to the released one
@@ -955,3 +959,87 @@ check-spares-used-bad:
 	sed -n 's/^check_spares: used fault: //p' $(BUILD)/check_bad/spares_used_bad.log \
 	    | diff tests/cases/spares_used_bad_faults.expected -
 	@echo "spares_used_bad: every listed fault was found"
+
+# Every cell of release 1.3, fill included, where it was, and the bad case of one moved cell
+.PHONY: check-inject-frozen check-inject-frozen-bad
+INJECT_FROZEN_ARGS = --metal --start $(SPARES)/$(TOP).def --final $(INJECT)/$(TOP).def --start-name '$$build/spares/$(TOP).def'
+check-inject-frozen: $(INJECT_DB)
+	python3 scripts/eco_frozen.py $(INJECT_FROZEN_ARGS) 2>&1 | tee $(INJECT)/check_frozen.log
+
+check-inject-frozen-bad:
+	mkdir -p $(BUILD)/check_bad
+	if python3 scripts/eco_frozen.py --metal --start tests/cases/frozen_bad_start.def \
+	    --final tests/cases/frozen_bad_final.def --start-name bad > $(BUILD)/check_bad/inject_frozen_bad.log 2>&1; then \
+	    cat $(BUILD)/check_bad/inject_frozen_bad.log; echo "inject_frozen_bad: the bad case passed"; exit 1; fi
+	cat $(BUILD)/check_bad/inject_frozen_bad.log
+	grep -q "FAIL: moved or changed: " $(BUILD)/check_bad/inject_frozen_bad.log
+	@echo "inject_frozen_bad: the check stopped on the moved cell"
+
+# Masks of release 1.4 against release 1.3's, layer by layer: the cells' layers (devices, local
+# interconnect, V0 and M1) must be equal, and the table lists the layers that the fix changed.
+.PHONY: check-inject-layers check-layers-bad
+LAYER_MAP := $(KIT_LYT)
+check-inject-layers: $(SPARES)/$(TOP).gds $(INJECT)/$(TOP).gds
+	$(PYTHON_EXE) scripts/compare_layers.py $(SPARES)/$(TOP).gds $(INJECT)/$(TOP).gds --layers $(LAYER_MAP) \
+	    --threads $(THREADS) --table $(INJECT)/layers.rst 2>&1 | tee $(INJECT)/check_layers.log
+
+# A copy of release 1.3's GDS with one cell moved must fail on the cells' layers.
+check-layers-bad: $(SPARES)/$(TOP).gds
+	mkdir -p $(BUILD)/check_bad
+	$(PYTHON_EXE) tests/cases/layers_bad_gds.py $(SPARES)/$(TOP).gds $(BUILD)/check_bad/layers_bad.gds
+	$(call expect_failures,layers_bad,$(PYTHON_EXE) scripts/compare_layers.py $(SPARES)/$(TOP).gds \
+	    $(BUILD)/check_bad/layers_bad.gds --layers $(LAYER_MAP) --threads $(THREADS))
+
+# The own checks of the routed layout, scan and reset on the fix, its frozen cells and spares, and the
+# paths through it
+.PHONY: inject-checks signoff-inject
+inject-checks: $(INJECT)/$(TOP).gds
+	@status=0; \
+	for check in $(filter-out equiv,$(OWN_CHECKS)); do \
+	  echo "inject-checks: make $$check"; \
+	  $(MAKE) --no-print-directory $$check SIGNOFF_STAGE=inject NETLIST=$(INJECT)/$(TOP).v \
+	      XPROP_RTL="$(inject_rtl)" SCAN_SPARES='spare_*' || { status=1; echo "inject-checks: $$check failed"; }; \
+	done; \
+	for check in check-inject-frozen check-inject-spares inject-report; do \
+	  echo "inject-checks: make $$check"; \
+	  $(MAKE) --no-print-directory $$check || { status=1; echo "inject-checks: $$check failed"; }; \
+	done; \
+	exit $$status
+
+# the own checks and the proof, then the fix's sign-off
+INJECT_SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)_inject
+signoff-inject: $(INJECT)/$(TOP).gds
+	@status=0; \
+	$(MAKE) --no-print-directory inject-checks || status=1; \
+	$(MAKE) --no-print-directory check-inject-layers || { status=1; echo "signoff-inject: check-inject-layers failed"; }; \
+	$(MAKE) --no-print-directory inject-equiv || { status=1; echo "signoff-inject: inject-equiv failed"; }; \
+	signoff run signoff/$(TOP)_inject.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --record \
+	    --out $(INJECT_SIGNOFF_OUT) || status=1; \
+	exit $$status
+
+# Every endpoint's setup (SS) and hold (FF) slack of release 1.4 within 2% of the period of release
+# 1.3's, by the flow's own timing of both stages, apart from the endpoints that a net of the fix reaches
+.PHONY: check-inject-timing check-inject-timing-bad
+INJECT_SLACKS := $(INJECT)/slacks
+PERIOD_PCT_PS := 17.4
+check-inject-timing: $(INJECT_DB) $(SPARES_DB)
+	mkdir -p $(INJECT_SLACKS)
+	SLACK_STAGE=spares SLACK_OUTPUT=$(INJECT_SLACKS)/spares $(PNR) scripts/endpoint_slacks.tcl 2>&1 \
+	    | tee $(INJECT_SLACKS)/spares.log
+	SLACK_STAGE=inject SLACK_OUTPUT=$(INJECT_SLACKS)/inject SLACK_FIX_NETS=$(INJECT)/route/fix_nets.txt \
+	    $(PNR) scripts/endpoint_slacks.tcl 2>&1 | tee $(INJECT_SLACKS)/inject.log
+	python3 scripts/compare_endpoints.py --before $(INJECT_SLACKS)/spares --after $(INJECT_SLACKS)/inject \
+	    --fix $(INJECT_SLACKS)/inject.fix --limit $(PERIOD_PCT_PS) 2>&1 | tee $(INJECT_SLACKS)/compare.log
+
+# One endpoint outside the fix that lost 20 ps must stop the comparison.
+check-inject-timing-bad:
+	mkdir -p $(BUILD)/check_bad/endpoints_bad
+	python3 tests/cases/endpoints_bad.py $(BUILD)/check_bad/endpoints_bad
+	if python3 scripts/compare_endpoints.py --before $(BUILD)/check_bad/endpoints_bad/before \
+	    --after $(BUILD)/check_bad/endpoints_bad/after --fix $(BUILD)/check_bad/endpoints_bad/after.fix \
+	    --limit $(PERIOD_PCT_PS) > $(BUILD)/check_bad/endpoints_bad.log 2>&1; then \
+	    cat $(BUILD)/check_bad/endpoints_bad.log; echo "endpoints_bad: the bad case passed"; exit 1; fi
+	cat $(BUILD)/check_bad/endpoints_bad.log
+	test "$$(grep -c 'FAIL: setup: u_b.q_reg/D changed by -20.00 ps' $(BUILD)/check_bad/endpoints_bad.log)" = 1
+	! grep -q 'FAIL: hold' $(BUILD)/check_bad/endpoints_bad.log
+	@echo "endpoints_bad: the comparison stopped on the one endpoint"

@@ -98,7 +98,8 @@ step equiv --needs route --threads 4 make equiv NETLIST=build/eco/goatfish_rnm.v
 step equiv_bad --needs place --threads 3 make equiv-bad THREADS=3
 
 # release 1.2: the counters ECO on the patched copy of the sources and on the base ECO's routed database
-# The own checks of the ECO run the scan and reset checks again in build/check_scan and build/check_xprop.
+# The own checks of each ECO run the scan and reset checks in folders of their stage's own, so that they
+# can run beside those of the other stages.
 step counters_src make counters-src THREADS=1
 step counters_function --needs counters_src --threads 2 \
     signoff run signoff/goatfish_rnm_counters.toml --only lock,design,bench,coverage,mutants -j 2 \
@@ -107,14 +108,13 @@ step counters --needs "route counters_src" --threads 8 make counters THREADS=8
 step counters_frozen_bad make check-counters-frozen-bad THREADS=1
 step counters_frozen --needs counters --threads 2 \
     signoff run signoff/goatfish_rnm_counters.toml --only frozen -j 2 --out build/signoff/ci_counters_frozen
-step counters_checks --needs counters --after "scan_check xprop_check" --threads 4 \
-    make counters-checks THREADS=4 CHECK_THREADS=4
+step counters_checks --needs counters --threads 4 make counters-checks THREADS=4 CHECK_THREADS=4
 step counters_equiv --needs counters --threads 2 make counters-equiv THREADS=2
 
 # release 1.3: spare cells added by an ECO on the counters ECO's routed database
 # The bad case reads the seven-layer LEF, as the other bad layouts do, and simulates a scan netlist.
 step spares --needs counters --threads 8 make spares THREADS=8
-step spares_checks --needs spares --after counters_checks --threads 4 make spares-checks THREADS=4 CHECK_THREADS=4
+step spares_checks --needs spares --threads 4 make spares-checks THREADS=4 CHECK_THREADS=4
 step spares_bad --needs place make check-spares-bad THREADS=1 CHECK_THREADS=1
 step spares_timing_bad make check-spares-timing-bad THREADS=1
 step releases_bad make check-releases-bad THREADS=1
@@ -122,9 +122,25 @@ step spares_equiv --needs spares --threads 2 make spares-equiv THREADS=2
 step spares_frozen --needs spares --threads 2 \
     signoff run signoff/goatfish_rnm_spares.toml --only frozen -j 2 --out build/signoff/ci_spares_frozen
 
-# hand-off views of the spares stage, compared with its own timing and layout, and the bad copy
+# release 1.4: the metal fix of ECC_INJECT on the spares ECO's routed database, with the patched copy
+# of the sources, its synthesis for the proof, and the bad cases of its checks
+step inject_src make inject-src THREADS=1
+step inject_function --needs inject_src --threads 2 \
+    signoff run signoff/goatfish_rnm_inject.toml --only lock,design,bench,coverage,mutants -j 2 \
+    --out build/signoff/ci_inject_function
+step inject --needs spares --threads 8 make inject THREADS=8
+step inject_checks --needs inject --threads 4 make inject-checks THREADS=4 CHECK_THREADS=4
+step inject_layers --needs inject --threads 2 make check-inject-layers THREADS=2
+step inject_synth --needs inject_src --threads 4 make inject-synth THREADS=4
+step inject_equiv --needs "inject inject_synth" --threads 4 make inject-equiv THREADS=4
+step inject_frozen --needs inject --threads 2 \
+    signoff run signoff/goatfish_rnm_inject.toml --only frozen -j 2 --out build/signoff/ci_inject_frozen
+step inject_bad --needs place make check-inject-frozen-bad check-spares-used-bad THREADS=1
+step layers_bad --needs spares --threads 2 make check-layers-bad THREADS=2
+
+# hand-off views of the metal fix's stage, compared with its own timing and layout, and the bad copy
 # Both comparisons build the block's timing reports in build/views/work.
-step views --needs spares --threads 4 make views THREADS=4
+step views --needs inject --threads 4 make views THREADS=4
 step views_check --needs views --threads 4 make check-views THREADS=4
 step views_bad --needs views --after views_check make check-views-bad THREADS=1
 

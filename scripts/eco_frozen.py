@@ -44,9 +44,11 @@ def main():
     parser.add_argument("--start", required=True, help="DEF that the ECO started from")
     parser.add_argument("--final", required=True, help="routed DEF of the ECO")
     parser.add_argument("--start-name", required=True, help="start as the configuration names it")
-    parser.add_argument("--output", required=True, help="TOML file to write")
+    parser.add_argument("--output", help="TOML file to write")
     parser.add_argument("--spares", action="store_true",
                         help="the spares ECO: no start cell removed, every added cell named by an except pattern")
+    parser.add_argument("--metal", action="store_true",
+                        help="a metal-only fix: every cell, fill included, as it was; no table is written")
     args = parser.parse_args()
 
     start = components(args.start)
@@ -64,6 +66,11 @@ def main():
             else:
                 changed.append(f"{name} {state} -> {final[name]}")
     added = [name for name in final if name not in start]
+    if args.metal:
+        check_metal(start, final, added, removed_logic + removed_fill, changed)
+        return
+    if not args.output:
+        sys.exit("eco_frozen: FAIL: no --output for the table")
     print(f"eco_frozen: {len(added)} cells added, {len(removed_logic)} logic and {len(removed_fill)} fill cells "
           f"removed, {len(changed)} start cells moved or changed")
     if changed:
@@ -89,6 +96,17 @@ def main():
             handle.write(f'    "{escaped}",\n')
         handle.write("]\n")
     print(f"eco_frozen: wrote {args.output}")
+
+
+def check_metal(start, final, added, removed, changed):
+    """A metal-only fix leaves every cell as it was, the fill too."""
+    faults = [f"added: {name}" for name in added] + [f"removed: {name}" for name in removed] + \
+             [f"moved or changed: {line}" for line in changed]
+    for fault in faults[:20]:
+        print(f"eco_frozen: FAIL: {fault}")
+    if faults:
+        sys.exit(f"eco_frozen: FAIL: {len(faults)} cells differ between the start and the fix")
+    print(f"eco_frozen: PASS: all {len(final)} cells, fill included, have the start's master, place and orientation")
 
 
 # Spare and DECAP cells are added by name pattern; fill cells make way for them. Sign-off takes DECAP
