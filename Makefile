@@ -990,8 +990,8 @@ check-layers-bad: $(SPARES)/$(TOP).gds
 	$(call expect_failures,layers_bad,$(PYTHON_EXE) scripts/compare_layers.py $(SPARES)/$(TOP).gds \
 	    $(BUILD)/check_bad/layers_bad.gds --layers $(LAYER_MAP) --threads $(THREADS))
 
-# The own checks of the routed layout, scan and reset on the fix, its frozen cells and spares, and the
-# paths through it
+# The own checks of the routed layout, scan and reset on the fix, its frozen cells and spares, the
+# paths through it and every endpoint's slack against release 1.3's
 .PHONY: inject-checks signoff-inject
 inject-checks: $(INJECT)/$(TOP).gds
 	@status=0; \
@@ -1000,7 +1000,7 @@ inject-checks: $(INJECT)/$(TOP).gds
 	  $(MAKE) --no-print-directory $$check SIGNOFF_STAGE=inject NETLIST=$(INJECT)/$(TOP).v \
 	      XPROP_RTL="$(inject_rtl)" SCAN_SPARES='spare_*' || { status=1; echo "inject-checks: $$check failed"; }; \
 	done; \
-	for check in check-inject-frozen check-inject-spares inject-report; do \
+	for check in check-inject-frozen check-inject-spares inject-report check-inject-timing; do \
 	  echo "inject-checks: make $$check"; \
 	  $(MAKE) --no-print-directory $$check || { status=1; echo "inject-checks: $$check failed"; }; \
 	done; \

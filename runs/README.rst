@@ -303,3 +303,30 @@ Each run that decided something has a record in this folder. Figures are at SS u
      - -
      - 0 router markers
      - 16,623 + 7,960 placed (own check)
+   * - ``eco-inject``, trials 1 to 9 (record ``eco-inject``)
+     - work tree
+     - metal fix routed by the router with other wires held in several ways; wiring on M4 to M7 added or the fix nets' upper wires moved in each
+     - +3.6 to +3.7 (flow)
+     - 0
+     - +13.4 (FF, flow)
+     - routes of the fix's nets only
+     - 0 to 21 router markers
+     - no cell added, moved or removed
+   * - ``eco-inject``, trial 10 (release 1.4 layout)
+     - 7d63a45
+     - metal fix routed with every wire held, branches to the start nets' pins; only V1, M2, V2 and M3 changed; every own check passes
+     - +3.7 (flow)
+     - 0
+     - +13.4 (FF, flow)
+     - routes of the fix's 28 nets only
+     - 0 router markers
+     - 16,623 + 7,960 placed (own check), 8 spares wired in
+   * - ``views-inject`` (release 1.4 views)
+     - b6c58b8
+     - hand-off views of the metal fix, 15 of 15 view checks; LEF and SDC as release 1.3's, Liberty tables moved by at most 0.83 ps
+     - +3.7 (flow)
+     - 0
+     - +13.4 (FF, flow)
+     - -
+     - 0 router markers
+     - 16,623 + 7,960 placed (own check)

@@ -135,7 +135,7 @@ step inject_synth --needs inject_src --threads 4 make inject-synth THREADS=4
 step inject_equiv --needs "inject inject_synth" --threads 4 make inject-equiv THREADS=4
 step inject_frozen --needs inject --threads 2 \
     signoff run signoff/goatfish_rnm_inject.toml --only frozen -j 2 --out build/signoff/ci_inject_frozen
-step inject_bad --needs place make check-inject-frozen-bad check-spares-used-bad THREADS=1
+step inject_bad --needs place make check-inject-frozen-bad check-spares-used-bad check-inject-timing-bad THREADS=1
 step layers_bad --needs spares --threads 2 make check-layers-bad THREADS=2
 
 # hand-off views of the metal fix's stage, compared with its own timing and layout, and the bad copy
