@@ -1015,7 +1015,14 @@ signoff-inject: $(INJECT)/$(TOP).gds
 	$(MAKE) --no-print-directory inject-equiv || { status=1; echo "signoff-inject: inject-equiv failed"; }; \
 	signoff run signoff/$(TOP)_inject.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --record \
 	    --out $(INJECT_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory check-inject-signoff-timing || { status=1; echo "signoff-inject: check-inject-signoff-timing failed"; }; \
 	exit $$status
+
+# Setup and hold of the fix's sign-off within 2% of the period of release 1.3's recorded figures
+.PHONY: check-inject-signoff-timing
+check-inject-signoff-timing:
+	python3 scripts/compare_timing.py --record runs/signoff.csv --reference $(TOP)_spares \
+	    --figure setup_slack_ns --figure hold_slack_ns --report $(INJECT_SIGNOFF_OUT)/report.json
 
 # Every endpoint's setup (SS) and hold (FF) slack of release 1.4 within 2% of the period of release
 # 1.3's, by the flow's own timing of both stages, apart from the endpoints that a net of the fix reaches

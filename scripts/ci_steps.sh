@@ -108,13 +108,19 @@ step counters --needs "route counters_src" --threads 8 make counters THREADS=8
 step counters_frozen_bad make check-counters-frozen-bad THREADS=1
 step counters_frozen --needs counters --threads 2 \
     signoff run signoff/goatfish_rnm_counters.toml --only frozen -j 2 --out build/signoff/ci_counters_frozen
-step counters_checks --needs counters --threads 4 make counters-checks THREADS=4 CHECK_THREADS=4
+# Each ECO's clock check, the longest of its own checks, runs as a step of its own beside the others.
+layout_checks="check-route check-route-notch check-floorplan-routed check-stack check-slvt check-scan check-xprop"
+step counters_checks --needs counters --threads 4 \
+    make counters-checks OWN_CHECKS="$layout_checks equiv" THREADS=4 CHECK_THREADS=4
+step counters_clock --needs counters --threads 2 make check-clock SIGNOFF_STAGE=counters THREADS=2
 step counters_equiv --needs counters --threads 2 make counters-equiv THREADS=2
 
 # release 1.3: spare cells added by an ECO on the counters ECO's routed database
 # The bad case reads the seven-layer LEF, as the other bad layouts do, and simulates a scan netlist.
 step spares --needs counters --threads 8 make spares THREADS=8
-step spares_checks --needs spares --threads 4 make spares-checks THREADS=4 CHECK_THREADS=4
+step spares_checks --needs spares --threads 4 \
+    make spares-checks OWN_CHECKS="$layout_checks equiv" THREADS=4 CHECK_THREADS=4
+step spares_clock --needs spares --threads 2 make check-clock SIGNOFF_STAGE=spares THREADS=2
 step spares_bad --needs place make check-spares-bad THREADS=1 CHECK_THREADS=1
 step spares_timing_bad make check-spares-timing-bad THREADS=1
 step releases_bad make check-releases-bad THREADS=1
@@ -129,7 +135,9 @@ step inject_function --needs inject_src --threads 2 \
     signoff run signoff/goatfish_rnm_inject.toml --only lock,design,bench,coverage,mutants -j 2 \
     --out build/signoff/ci_inject_function
 step inject --needs spares --threads 8 make inject THREADS=8
-step inject_checks --needs inject --threads 4 make inject-checks THREADS=4 CHECK_THREADS=4
+step inject_checks --needs inject --threads 4 \
+    make inject-checks OWN_CHECKS="$layout_checks equiv" THREADS=4 CHECK_THREADS=4
+step inject_clock --needs inject --threads 2 make check-clock SIGNOFF_STAGE=inject THREADS=2
 step inject_layers --needs inject --threads 2 make check-inject-layers THREADS=2
 step inject_synth --needs inject_src --threads 4 make inject-synth THREADS=4
 step inject_equiv --needs "inject inject_synth" --threads 4 make inject-equiv THREADS=4
