@@ -60,9 +60,9 @@ if {[catch {read_sdc $constraints} error]} {
     finish
 }
 set_propagated_clock [all_clocks]
-report_checks -path_delay max -format end -group_path_count 1 > /dev/null
 
-# Latency of a clock pin midway between its early and late arrival, which takes the derates out.
+# Latency of a clock pin midway between its early and late arrival, which takes the derates out. The
+# arrivals are found for the clock network alone, as each pin is asked for, without timing every path.
 proc latency {pin} {
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
