@@ -139,7 +139,7 @@ step inject_checks --needs inject --threads 4 \
     make inject-checks OWN_CHECKS="$layout_checks equiv" THREADS=4 CHECK_THREADS=4
 step inject_clock --needs inject --threads 2 make check-clock SIGNOFF_STAGE=inject THREADS=2
 step inject_layers --needs inject --threads 2 make check-inject-layers THREADS=2
-step inject_synth --needs inject_src --threads 4 make inject-synth THREADS=4
+step inject_synth --needs "place inject_src" --threads 4 make inject-synth THREADS=4
 step inject_equiv --needs "inject inject_synth" --threads 4 make inject-equiv THREADS=4
 step inject_frozen --needs inject --threads 2 \
     signoff run signoff/goatfish_rnm_inject.toml --only frozen -j 2 --out build/signoff/ci_inject_frozen
