@@ -993,7 +993,8 @@ check-layers-bad: $(SPARES)/$(TOP).gds
 # The own checks of the routed layout, scan and reset on the fix, its frozen cells and spares, the
 # paths through it and every endpoint's slack against release 1.3's
 .PHONY: inject-checks signoff-inject
-inject-checks: $(INJECT)/$(TOP).gds
+# The reset check reads the patched RTL, which the fix's layout does not need, so the copy is made first.
+inject-checks: $(INJECT)/$(TOP).gds $(INJECT_JSON)
 	@status=0; \
 	for check in $(filter-out equiv,$(OWN_CHECKS)); do \
 	  echo "inject-checks: make $$check"; \
@@ -1008,7 +1009,7 @@ inject-checks: $(INJECT)/$(TOP).gds
 
 # the own checks and the proof, then the fix's sign-off
 INJECT_SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)_inject
-signoff-inject: $(INJECT)/$(TOP).gds
+signoff-inject: $(INJECT)/$(TOP).gds $(INJECT_JSON)
 	@status=0; \
 	$(MAKE) --no-print-directory inject-checks || status=1; \
 	$(MAKE) --no-print-directory check-inject-layers || { status=1; echo "signoff-inject: check-inject-layers failed"; }; \
