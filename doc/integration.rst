@@ -12,7 +12,7 @@ Release 1.4 changes one register's behaviour by a metal-only fix on release 1.3'
 
 - The ports, the pin shapes, the pin order, the outline, the clock tree and every cell of release 1.3 with its place, fill included, are unchanged (sign-off's ``[frozen]`` table of ``signoff/goatfish_rnm_inject.toml``, with ``base_layers``). The LEF abstract and both SDC files of the views are those of release 1.3 byte for byte.
 - The fix takes eight spare cells of release 1.3 in two clusters near the AHB registers (``spare_x56y33_*`` and ``spare_x79y34_*``, listed in run record ``eco-inject``) and joins them by wires on M2 and M3 alone. Only the masks of V1, M2, V2 and M3 differ from release 1.3's. The netlist names the same cells as before, with those eight spares connected and their eight tie cells driving nothing.
-- No port timing changes by more than 1 ps. The largest change in the Liberty views is 0.83 ps, on the setup of ``dec_ctrl[19]`` at SS, whose distribution net runs beside the new wires (run record ``views-inject``). You can keep the timing of release 1.3, or take the views of release 1.4.
+- The port timing of the Liberty views changed by at most 0.83 ps, on the setup of ``dec_ctrl[19]`` at SS, whose distribution net runs beside the new wires (run record ``views-inject``). You can keep the timing of release 1.3, or take the views of release 1.4. Sign-off's own port figures of ``core_clk`` at SS moved by 1.5 to 1.8 ps, because its budgets took another register's clock pin for reference, with the mean clock arrival the same within 0.001 ps (run record ``signoff-inject``).
 - The other 1,448 spares stay tied and open, and every kind still has a spare within 25 um of every standard cell (spare check with the fix's list).
 
 Changes in release 1.3

@@ -278,7 +278,7 @@ A spare is named ``spare_x<X>y<Y>_<cell>_<n>``, where (X, Y) is its cluster's po
 The spares are placed into the row gaps of the routed layout, with every start cell locked. They stay out of the macros and their halos, the notch and the gcells that the base route left over capacity (run record ``route-congestion``). Each signal pin of a spare has a shape on M1 or M2 that lies clear of every M6 and M7 strap, because the via stacks from the rails up to the straps take M2 and M3 there. Only the tie nets are routed.
 
 Metal fixes
-   A metal fix is made on the routed database of the release that it changes, and only its own nets are routed. The fix finds its cone by query, takes for each gate the nearest spare of its kind, one of two in a cluster where the cluster has two, cuts the inputs that it uses from their tie net, and moves the start pins that it changes to the spares' outputs. Before the route the wiring to every pin that left its net is cut back. The router then works with every wire of the layout held as a fixed shape, the fix's own nets included, on M2 and M3 alone. A start net that gains pins gets those pins joined to one of its own pins, where the new wire lands beside the held via, and the new wiring is added to the net's old wiring. No cell moves or changes, and only the masks of V1, M2, V2 and M3 differ. Release 1.4 was made so (run record ``eco-inject``). It took eight spares, and every kind still has a spare within 25 um of every standard cell (``make check-inject-spares``, farthest ``OAI21x1`` 23.9 um).
+   A metal fix is made on the routed database of the release that it changes, and only its own nets are routed. The fix finds its cone by query, takes for each gate the nearest spare of its kind, one of two in a cluster where the cluster has two, cuts the inputs that it uses from their tie net, and moves the start pins that it changes to the spares' outputs. Before the route the wiring to every pin that left its net is cut back. The router then works with every wire of the layout held as a fixed shape, the fix's own nets included, on M2 and M3 alone. A start net that gains pins gets those pins joined to one of its own pins, where the new wire lands beside the held via, and the new wiring is added to the net's old wiring. No cell moves or changes, and only the masks of V1, M2, V2 and M3 differ. Release 1.4 was made so (run record ``eco-inject``). It took eight spares, and every kind still has a spare within 25 um of every standard cell (``make check-inject-spares``). Of the kinds that it took, ``OAI22x1`` is now the farthest at 24.5 um and ``OAI21x1`` grew most, from 23.3 to 23.9 um; the farthest of all is still ``SDFHx1`` at 24.6 um.
 
 Decoupling fill
    Every row gap that takes a DECAP cell is filled with the widest that fit, and filler cells take the rest. The gaps within 1 um of the clock tree's buffers and gates, the map table, the dispatch buffer and the SRAMs are filled first. A DECAP cell is a pair of LVT transistors with their gates held on, as many fins as an inverter of the same drive, so each ``DECAPxN`` is taken as N times the input capacitance of ``INVx1`` at TT (0.64 fF). The kit's Liberty has no model of a DECAP cell, so its leakage is not in sign-off's power figure.

@@ -168,8 +168,8 @@ sign-off's frozen check keeps the wiring of V3 to M7 as well.
 
 Other checks on trial 10: the cells of release 1.3, fill included, are where they were
 (``check-inject-frozen``, 246,966 cells); the spare check with the fix's list passes 11 of 11 rules,
-and every kind keeps a spare within 25 um of every standard cell (worst OAI21x1 23.87 um, AOI21x1
-23.19 um, OAI22x1 24.49 um); the proof shows the netlist equal to the patched RTL (``make
+and every kind keeps a spare within 25 um of every standard cell (of the kinds taken, OAI22x1 24.49
+um, OAI21x1 23.87 um, AOI21x1 23.19 um; the farthest of all SDFHx1 24.62 um, as in release 1.3); the proof shows the netlist equal to the patched RTL (``make
 inject-equiv``); sign-off's frozen check passes 15 of 15 items. The whole sign-off of release 1.4 is
 in its release run's record.
 
