@@ -555,8 +555,8 @@ signoff: $(BUILD)/inject/$(TOP).gds
 	$(MAKE) --no-print-directory signoff-inject || status=1; \
 	exit $$status
 
-# The routed DEF of releases 1.1, 1.2 and 1.3, each equal to the released one
-check-releases: $(ECO_DB) $(BUILD)/counters/$(TOP).odb $(BUILD)/spares/$(TOP).odb
+# The routed DEF of releases 1.1 to 1.4, each equal to the released one
+check-releases: $(ECO_DB) $(BUILD)/counters/$(TOP).odb $(BUILD)/spares/$(TOP).odb $(BUILD)/inject/$(TOP).odb
 	sha256sum -c runs/releases.sha256
 
 # A checksum that no file has must fail the comparison.
