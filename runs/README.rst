@@ -321,6 +321,24 @@ Each run that decided something has a record in this folder. Figures are at SS u
      - routes of the fix's 28 nets only
      - 0 router markers
      - 16,623 + 7,960 placed (own check), 8 spares wired in
+   * - ``signoff-inject``, first run (record ``signoff-inject``)
+     - b6c58b8
+     - clean clone beside the checkout through the base and three ECOs: release checksums, own checks (the reset check failed to start, no RTL yet), proof, whole sign-off (SIGNOFF PASS, 29 checks)
+     - +3.7 (flow), +34.7 (sign-off)
+     - 0
+     - +13.4 (FF, flow), +11.6 (sign-off)
+     - routes of the fix's 28 nets only; route stage as ``signoff-fifth``
+     - 0 router markers; sign-off's routing check 0 violations; no judged DRC marker
+     - 16,623 + 7,960 placed (sign-off)
+   * - ``signoff-inject`` (release 1.4)
+     - 3f06d4c
+     - clean clone beside the checkout through the base and three ECOs: release checksums, own checks, masks, proof, whole sign-off (SIGNOFF PASS, 29 checks, lock among them)
+     - +3.7 (flow), +34.7 (sign-off)
+     - 0
+     - +13.4 (FF, flow), +11.6 (sign-off)
+     - routes of the fix's 28 nets only; route stage as ``signoff-fifth``
+     - 0 router markers; sign-off's routing check 0 violations; no judged DRC marker
+     - 16,623 + 7,960 placed (sign-off)
    * - ``views-inject`` (release 1.4 views)
      - b6c58b8
      - hand-off views of the metal fix, 15 of 15 view checks; LEF and SDC as release 1.3's, Liberty tables moved by at most 0.83 ps

@@ -59,10 +59,11 @@ through the fix keep +333.0 ps of setup (``make inject-report``).
 Each cluster keeps its second spare of every kind that it has two of. The AOI21, OAI21 and OAI22 of
 those clusters were their only ones, and the spare check measures the reach that is left (below).
 
-The ceiling on ``nets_rerouted`` was set before the first trial from the fix's own nets: 8 new nets
-(one for each spare's output), 12 start nets that gain or lose a pin (the six write-data bits, the
-ECC_INJECT decode, the write, the access with its inverse, the error flop's output and its old hold
-term) and the 8 cut tie nets, 28 in all.
+The ceiling on ``nets_rerouted`` follows from the fix's own nets, and was set from the netlist before
+any of the routing trials below: 8 new nets (one for each spare's output), 12 start nets that gain or
+lose a pin (the six write-data bits, the ECC_INJECT decode, the write, the access with its inverse,
+the error flop's output and its old hold term) and the 8 cut tie nets, 28 in all. The first netlist
+had 25 such nets. Every other net must keep its wires, so the ceiling has no room for neighbours.
 
 Routing with every other wire held
 ----------------------------------

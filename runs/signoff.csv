@@ -44,3 +44,18 @@ goatfish_rnm_spares,setup_slack_ns,0.034685
 goatfish_rnm_spares,synth_cells,92499
 goatfish_rnm_spares,timed_endpoints,66036
 goatfish_rnm_spares,wire_length_um,1.33636e+06
+goatfish_rnm_inject,bench_cycles,4033
+goatfish_rnm_inject,bench_throughput_pct,100
+goatfish_rnm_inject,cell_area_um2,16622.6
+goatfish_rnm_inject,core_area_um2,48540.9
+goatfish_rnm_inject,die_area_um2,49497.4
+goatfish_rnm_inject,excepted_endpoints,340
+goatfish_rnm_inject,exceptions,18
+goatfish_rnm_inject,hold_slack_ns,0.011571
+goatfish_rnm_inject,max_delays_ns,0.87
+goatfish_rnm_inject,period_ns,0.87
+goatfish_rnm_inject,power_mw,241.261
+goatfish_rnm_inject,setup_slack_ns,0.034685
+goatfish_rnm_inject,synth_cells,91820
+goatfish_rnm_inject,timed_endpoints,66036
+goatfish_rnm_inject,wire_length_um,1.33656e+06
