@@ -845,6 +845,18 @@ clean:
 ci:
 	scripts/ci_steps.sh
 
+# free disk space for CI, whose clean build peaked at 12.8 GB (run record ci-disk)
+DISK_NEED_GB ?= 20
+.PHONY: check-disk check-disk-bad
+check-disk:
+	mkdir -p $(BUILD)
+	scripts/disk_room.sh $(BUILD) $(DISK_NEED_GB)
+
+check-disk-bad:
+	mkdir -p $(BUILD)
+	if scripts/disk_room.sh $(BUILD) 1000000; then echo "disk_bad: the bad case passed"; exit 1; fi
+	@echo "disk_bad: the check failed on a need of 1,000,000 GB"
+
 # worst paths by unit and the ready/valid ports, at a stage (default: placement)
 README_STAGE ?= place
 .PHONY: report-stages

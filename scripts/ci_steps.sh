@@ -6,6 +6,12 @@ cd "$(dirname "$0")/.."
 log_dir=build/ci
 mkdir -p "$log_dir"
 
+# Stop at once when the disk cannot hold a clean build, whose steps would each fail on it
+if ! make -s check-disk; then
+    echo "ci: FAILED before any step: too little free disk for a clean build"
+    exit 1
+fi
+
 # The machine has 15 cores. One is left for the shell, make and the file system.
 max_threads=${CI_THREADS:-14}
 
@@ -56,6 +62,7 @@ step signoff_function --threads 2 \
 
 # technology setup and its bad inputs
 step tech make check-tech THREADS=1
+step disk_bad make check-disk-bad THREADS=1
 
 # full-size flow through placement
 step place --threads 8 make place THREADS=8
