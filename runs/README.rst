@@ -349,4 +349,4 @@ Each run that decided something has a record in this folder. Figures are at SS u
      - 0 router markers
      - 16,623 + 7,960 placed (own check)
 
-Records that are not layout runs: ``ci-disk`` (the free disk space that CI needs, and the landing that failed without it).
+Records that are not layout runs: ``ci-disk`` (the free disk space that CI needs, and the landing that failed without it) and ``race-probe`` (the evaluation-order probe of the base bench).
