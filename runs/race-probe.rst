@@ -79,7 +79,7 @@ Weaknesses found on the way
   asynchronous resets do not act at the assertion, and the bench's checks during the reset can see
   start values. This cause was read from the failing runs' messages and not traced further.
 
-Not covered: changes to the netlist's content (only its order and names were varied), other
+Not covered: changes to the netlist's content (only its order and names were varied; sign-off's netlist for the run with no mutant on also holds its drawn mutants, switched off, which the probe's netlist did not), other
 Verilator versions and options, and rarer failures than 16 reorderings can find. The probe's
 scripts were run in a work folder and are not part of the repository; the commands above repeat
 it.
