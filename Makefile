@@ -857,6 +857,27 @@ check-disk-bad:
 	if scripts/disk_room.sh $(BUILD) 1000000; then echo "disk_bad: the bad case passed"; exit 1; fi
 	@echo "disk_bad: the check failed on a need of 1,000,000 GB"
 
+# CI ranks its steps by the step times of a clean-clone run, written by scripts/ci_seconds.py from
+# what .ci/run printed (make ci-seconds CI_LOG=FILE CI_RUN=COMMIT). A step missing from the table
+# is ranked as 0 s, with a note. The bad cases: a log with a step that never ended, a table with an
+# unreadable line and a table that is not there.
+.PHONY: ci-seconds check-ci-seconds-bad
+ci-seconds:
+	python3 scripts/ci_seconds.py $(CI_LOG) --run $(CI_RUN) --out scripts/ci_seconds.txt
+
+check-ci-seconds-bad:
+	mkdir -p $(BUILD)/check_bad
+	if python3 scripts/ci_seconds.py tests/cases/ci_seconds_bad.log --run bad --out $(BUILD)/check_bad/ci_seconds.txt; then \
+	  echo "ci_seconds_bad: the bad log passed"; exit 1; fi
+	sed 's/^tech [0-9]*$$/tech 12 s/' scripts/ci_seconds.txt > $(BUILD)/check_bad/ci_seconds_unreadable.txt
+	rm -f $(BUILD)/check_bad/ci_seconds_absent.txt
+	for table in unreadable absent; do \
+	  if CI_DRY_RUN=1 CI_SECONDS_FILE=$(BUILD)/check_bad/ci_seconds_$$table.txt scripts/ci_steps.sh > $(BUILD)/check_bad/ci_seconds_$$table.log 2>&1; then \
+	    echo "ci_seconds_bad: the $$table table passed"; exit 1; fi; \
+	  grep '^ci: FAILED before any step' $(BUILD)/check_bad/ci_seconds_$$table.log || { echo "ci_seconds_bad: the $$table table failed for another reason"; exit 1; }; \
+	done
+	@echo "ci_seconds_bad: the log and both tables were rejected"
+
 # worst paths by unit and the ready/valid ports, at a stage (default: placement)
 README_STAGE ?= place
 .PHONY: report-stages

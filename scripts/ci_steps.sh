@@ -63,6 +63,7 @@ step signoff_function --threads 2 \
 # technology setup and its bad inputs
 step tech make check-tech THREADS=1
 step disk_bad make check-disk-bad THREADS=1
+step ci_seconds_bad make check-ci-seconds-bad THREADS=1
 
 # full-size flow through placement
 step place --threads 8 make place THREADS=8
@@ -180,21 +181,39 @@ run_command() {
     fi
 }
 
-# Rank each step by the longest chain of steps that wait for it, so that the layout flow is started
-# first. Ties go in the order above.
-declare -A rank
+# Rank each step by the longest path of seconds from its start to the end of the steps that wait for
+# it, with each step's time from a clean-clone run (scripts/ci_seconds.txt), so that long steps and
+# the layout flow start first and short ones fill the threads left. Ties go in the order above.
+seconds_file=${CI_SECONDS_FILE:-scripts/ci_seconds.txt}
+declare -A expect path
+if [ ! -r "$seconds_file" ]; then
+    echo "ci: FAILED before any step: no step times in $seconds_file"
+    exit 1
+fi
+while read -r entry_name entry_seconds extra; do
+    case $entry_name in ''|'#'*) continue ;; esac
+    if [ -n "${extra:-}" ] || ! [[ ${entry_seconds:-} =~ ^[0-9]+$ ]]; then
+        echo "ci: FAILED before any step: unreadable line in $seconds_file: $entry_name ${entry_seconds:-} ${extra:-}"
+        exit 1
+    fi
+    expect[$entry_name]=$entry_seconds
+done < "$seconds_file"
 for name in "${names[@]}"; do
-    rank[$name]=0
+    if [ -z "${expect[$name]+set}" ]; then
+        echo "ci: step $name has no time in $seconds_file, so it is ranked as a step of 0 s"
+        expect[$name]=0
+    fi
+    path[$name]=${expect[$name]}
 done
 for ((index = ${#names[@]} - 1; index >= 0; index--)); do
     name=${names[index]}
     for other in ${needs[$name]} ${after[$name]}; do
-        if [ "${rank[$other]}" -le "${rank[$name]}" ]; then
-            rank[$other]=$((rank[$name] + 1))
+        if [ "${path[$other]}" -lt $((expect[$other] + path[$name])) ]; then
+            path[$other]=$((expect[$other] + path[$name]))
         fi
     done
 done
-order=($(for index in "${!names[@]}"; do echo "${rank[${names[index]}]} $index ${names[index]}"; done \
+order=($(for index in "${!names[@]}"; do echo "${path[${names[index]}]} $index ${names[index]}"; done \
          | sort -k1,1nr -k2,2n | cut -d' ' -f3))
 
 passed=0

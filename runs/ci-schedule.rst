@@ -1,0 +1,45 @@
+CI schedule by step times
+=========================
+
+CI's steps wait for the steps whose results they need and start as threads come free. Until now the
+ready steps were ranked by the number of steps that wait for them. That starts the layout flow first,
+but ranks every check with nothing waiting for it the same, so in the run of e83796c the frozen
+checks, the mask comparison and its bad case of the metal fix (each about 310 s on 2 threads) started
+only at minute 23 to 26 and ended the run at 1,872 s, while short checks had taken the threads
+before them.
+
+Ready steps are now ranked by the longest path of seconds from each step to the end of the steps
+that wait for it, with each step's time from a clean-clone run (``scripts/ci_seconds.txt``, written
+by ``scripts/ci_seconds.py`` from what ``.ci/run`` printed). Long checks then start as soon as their
+stage is routed, and short ones fill the threads left over. ``scripts/ci_replay.py`` replays the
+schedule with a run's step times, as the scheduler starts steps, and it gave the real wall time of
+each run within 1 s under the old ranking:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (commit)
+     - Wall time
+     - Replay, old ranking
+     - Replay, by seconds
+     - Work / 14 threads
+   * - e83796c
+     - 1,872 s
+     - 1,871 s
+     - 1,787 s
+     - 1,711 s
+   * - 4438825
+     - 2,043 s
+     - 2,043 s
+     - 1,962 s
+     - 1,868 s
+   * - 6e47593 (a probe beside it)
+     - 2,953 s
+     - 2,953 s
+     - 2,852 s
+     - 2,726 s
+
+Each replay here ranks by the run's own step times. With the times of e83796c applied to the steps of
+the other two runs the gain was the same (80 and 84 s). The work of the steps divided by 14 threads
+stays the bound, 28.5 to 31.1 minutes in the runs without a probe, so the schedule brings CI near
+30 minutes but cannot take it below the work itself.
