@@ -39,7 +39,7 @@ each run within 1 s under the old ranking:
      - 2,852 s
      - 2,726 s
 
-Each replay here ranks by the run's own step times. With the times of e83796c applied to the steps of
-the other two runs the gain was the same (80 and 84 s). The work of the steps divided by 14 threads
+Each replay here ranks by the run's own step times. Ranked by the times of e83796c (``--rank-from``), as CI now ranks,
+the other two runs gained the same (80 and 84 s). The work of the steps divided by 14 threads
 stays the bound, 28.5 to 31.1 minutes in the runs without a probe, so the schedule brings CI near
 30 minutes but cannot take it below the work itself.

@@ -62,33 +62,46 @@ def ranked(steps, weight):
     return sorted(names, key=lambda name: (-path[name], names.index(name)))
 
 
+def read_seconds(log, steps):
+    """Seconds of each passed step in a run's output; steps that the run did not have take 1 s."""
+    seconds = {}
+    with open(log) as handle:
+        for line in handle:
+            match = PASSED.match(line)
+            if match:
+                seconds[match.group(1)] = int(match.group(2))
+    missing = [step["name"] for step in steps if step["name"] not in seconds]
+    if len(missing) == len(steps):
+        print(f"ci_replay: FAIL: no passed step in {log}")
+        return None, missing
+    for name in missing:
+        seconds[name] = 1
+    return seconds, missing
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("logs", nargs="+", help="what .ci/run printed, one file per run")
     parser.add_argument("--steps", default="scripts/ci_steps.sh")
     parser.add_argument("--threads", type=int, default=14)
+    parser.add_argument("--rank-from", help="rank by the step times of this run's output, not each run's own")
     args = parser.parse_args()
 
     steps = read_steps(args.steps)
     if not steps:
         print(f"ci_replay: FAIL: no step in {args.steps}")
         return 1
-    for log in args.logs:
-        seconds = {}
-        with open(log) as handle:
-            for line in handle:
-                match = PASSED.match(line)
-                if match:
-                    seconds[match.group(1)] = int(match.group(2))
-        missing = [step["name"] for step in steps if step["name"] not in seconds]
-        if len(missing) == len(steps):
-            print(f"ci_replay: FAIL: no passed step in {log}")
+    rank_seconds = None
+    if args.rank_from:
+        rank_seconds, _ = read_seconds(args.rank_from, steps)
+        if rank_seconds is None:
             return 1
-        # Steps that the run did not have take 1 s
-        for name in missing:
-            seconds[name] = 1
+    for log in args.logs:
+        seconds, missing = read_seconds(log, steps)
+        if seconds is None:
+            return 1
         by_count = ranked(steps, lambda step: 1)
-        by_seconds = ranked(steps, lambda step: seconds[step["name"]])
+        by_seconds = ranked(steps, lambda step: (rank_seconds or seconds)[step["name"]])
         work = sum(seconds[step["name"]] * step["threads"] for step in steps)
         print(f"ci_replay: {log}: ranked by waiting steps {replay(steps, by_count, seconds, args.threads)} s, "
               f"by seconds {replay(steps, by_seconds, seconds, args.threads)} s, "
