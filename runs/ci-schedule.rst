@@ -43,3 +43,10 @@ Each replay here ranks by the run's own step times. Ranked by the times of e8379
 the other two runs gained the same (80 and 84 s). The work of the steps divided by 14 threads
 stays the bound, 28.5 to 31.1 minutes in the runs without a probe, so the schedule brings CI near
 30 minutes but cannot take it below the work itself.
+
+The first clean-clone run with the new ranking, of a3d83c4 (times of e83796c), passed all 56 steps
+in 1,819 s (30 minutes 19 s), against 1,746 s of work on 14 threads; the replay of its own times
+under the old ranking gives 1,934 s. Its checks of the three ECOs all started once the fix was
+routed (minute 17), and the run ended with the views' checks and the spares ECO's own checks.
+``scripts/ci_seconds.txt`` was then written again from this run, so that it holds the step
+``ci_seconds_bad``, which the table of e83796c did not have and which CI ranked as 0 s.
