@@ -50,3 +50,9 @@ under the old ranking gives 1,934 s. Its checks of the three ECOs all started on
 routed (minute 17), and the run ended with the views' checks and the spares ECO's own checks.
 ``scripts/ci_seconds.txt`` was then written again from this run, so that it holds the step
 ``ci_seconds_bad``, which the table of e83796c did not have and which CI ranked as 0 s.
+
+The next run, of 1a6b348 with that table, passed all 56 steps in 2,306 s (38 minutes 26 s). Every
+step ran 5 to 60% slower than in the run of a3d83c4 (routing 1,032 s against 634 s, each source
+check about 1,000 s against 690 to 760 s), so its steps took 31,205 thread-seconds, 2,229 s on 14
+threads; its replay under the old ranking gives 2,406 s. No other run of the project was on the
+machine. The schedule keeps the wall time within 4% of the work in both runs, and the work varies.
