@@ -55,4 +55,7 @@ The next run, of 1a6b348 with that table, passed all 56 steps in 2,306 s (38 min
 step ran 5 to 60% slower than in the run of a3d83c4 (routing 1,032 s against 634 s, each source
 check about 1,000 s against 690 to 760 s), so its steps took 31,205 thread-seconds, 2,229 s on 14
 threads; its replay under the old ranking gives 2,406 s. No other run of the project was on the
-machine. The schedule keeps the wall time within 4% of the work in both runs, and the work varies.
+machine. The run of 58fd832 after it passed all 56 steps in 2,668 s (44 minutes 28 s), with 36,014
+thread-seconds of work (2,572 s on 14 threads; routing 1,117 s) and 2,823 s in the replay under the
+old ranking. The schedule keeps the wall time within 5% of the work in each of the three runs, and
+the work varies with the machine's speed.
