@@ -348,5 +348,30 @@ Each run that decided something has a record in this folder. Figures are at SS u
      - -
      - 0 router markers
      - 16,623 + 7,960 placed (own check)
-
-Records that are not layout runs: ``ci-disk`` (the free disk space that CI needs, and the landing that failed without it) and ``race-probe`` (the evaluation-order probe of the base bench).
+   * - ``ci-disk`` (CI and disk space)
+     - 6e47593
+     - CI only: the landing failed when the disk filled; clean-clone CI then 54 of 54 steps in 49 minutes, build peak 12.8 GB, CI now needs 20 GB free
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``race-probe`` (bench evaluation order)
+     - 4438825
+     - simulation only: 259 runs of the base bench on reordered and renamed netlists, plain RTL and 30 seeds, all passing with equal logs; mutant check's one-off failure not reproduced
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``ci-schedule`` (CI ranked by step times)
+     - a3d83c4, 1a6b348, 58fd832
+     - CI only: 56 of 56 steps in 30 min 19 s, 38 min 26 s and 44 min 28 s (work 29.1, 37.2 and 42.9 minutes on 14 threads); old ranking 80 to 155 s longer in replay
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
