@@ -23,12 +23,12 @@ bench:
 	  name=$$(echo $$run | tr ':+=' '_  ' | tr -d ' '); \
 	  log=$(BENCH_DIR)/$$name.log; \
 	  echo "bench $$run"; \
-	  $(BENCH_SIM) -f $(BENCH_DIR)/files.f --top goatfish_rnm_tb --timescale 1ns/1ps \
-	    --cache $(BENCH_DIR)/cache $$(echo $$run | tr ':' ' ') +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
-	  if grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	  if $(BENCH_SIM) -f $(BENCH_DIR)/files.f --top goatfish_rnm_tb --timescale 1ns/1ps \
+	    --cache $(BENCH_DIR)/cache $$(echo $$run | tr ':' ' ') +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 \
+	    && grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL' $$log; then \
 	    echo "  passed"; \
 	  else \
-	    grep 'BENCH FAIL' $$log | head -n 1; echo "  failed, see $$log"; status=1; \
+	    { grep 'BENCH FAIL' $$log || true; } | head -n 1; echo "  failed, see $$log"; status=1; \
 	  fi; \
 	done; \
 	exit $$status
