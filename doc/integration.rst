@@ -284,7 +284,7 @@ The block is signed off with 26 ps of setup and 8 ps of hold uncertainty and 5% 
 Resets
 ------
 
-Each reset is active low, asserted asynchronously into a two-flop synchronizer on its own clock and released through it. Every other flop of the domain resets synchronously, so the domain's clock must run while its reset is asserted.
+Each reset is active low, asserted asynchronously into a two-flop synchronizer on its own clock and released through it. Every other flop of the domain resets synchronously. When each clock must run is given in the Goatfish-RNM interface, section Clocks and resets.
 
 .. list-table::
    :header-rows: 1
@@ -296,7 +296,7 @@ Each reset is active low, asserted asynchronously into a two-flop synchronizer o
    * - ``core_rst_n``
      - ``core_clk``
      - 4 cycles (3.48 ns)
-     - at the second rising edge of ``core_clk`` after ``core_rst_n`` rises, then about 35 cycles of free-list initialization with ``dec_ready`` low, until STATUS.ready rises
+     - at the second rising edge of ``core_clk`` after ``core_rst_n`` rises, then 36 cycles of free-list initialization with ``dec_ready`` low, until STATUS.ready rises
    * - ``fabric_rst_n``
      - ``fabric_clk``
      - 4 cycles (10 ns)
@@ -311,7 +311,7 @@ The minimum lengths are derived in the Goatfish-RNM specification (section AHB-L
      - Ports of its own domain
      - Ports of the other domain
    * - ``core_rst_n``
-     - From the first ``core_clk`` edge after it falls, ``dec_ready``, ``dsp_valid`` and ``dsp_const_valid`` are low. Decode, commit and flush must be idle from the assertion until ``dec_ready`` first rises, and inputs on them meanwhile are ignored. The SRAM contents are kept but never read before they are written.
+     - From the first ``core_clk`` edge after it falls, ``dec_ready``, ``dsp_valid`` and ``dsp_const_valid`` are low. Decode, commit and flush must be idle from the assertion until ``dec_ready`` first rises, and inputs on them meanwhile are ignored, except that ``dec_ready`` stays low while ``flush_valid`` is high. The SRAM contents are kept but never read before they are written.
      - The AHB-Lite bus keeps working. Every transfer gets ERROR until the fabric side has seen the core ready, up to four ``fabric_clk`` cycles after STATUS.ready rises. A transfer that was waiting for the core ends with ERROR, and one that the core had already answered may end with OKAY, a read then returning the value from before the reset.
    * - ``fabric_rst_n``
      - From the first ``fabric_clk`` edge after it falls, ``ahb_hreadyout`` is 1, ``ahb_hresp`` is 0 and ``ahb_hrdata`` is 0, and every address phase is ignored.

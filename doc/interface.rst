@@ -1,7 +1,7 @@
 Goatfish-RNM interface
 ======================
 
-Goatfish-RNM renames one group of up to ``SLOTS`` micro-ops per ``core_clk`` cycle. This document gives what is seen at the ports and in the AHB-Lite registers, fully enough to verify the block from its pins. Widths are given for ``SLOTS`` = 7, the size at which the block is built. Every bus is flat and packed with slot 0 in the low bits, and the sources of a slot are packed with source 0 in the low bits. The micro-architecture behind these rules is in the Goatfish-RNM specification.
+Goatfish-RNM renames one group of up to ``SLOTS`` micro-ops per ``core_clk`` cycle. This document gives what is seen at the ports and in the AHB-Lite registers, fully enough to verify the block from its pins. Widths are given for ``SLOTS`` = 7, the size at which the block is built. Every bus is flat and packed with slot 0 in the low bits, and the sources of a slot are packed with source 0 in the low bits. A field is ignored while the valid bit that qualifies it is low. The micro-architecture behind these rules is in the Goatfish-RNM specification.
 
 Clocks and resets
 -----------------
@@ -26,6 +26,8 @@ Clocks and resets
      - fabric reset, active low, asserted asynchronously, released through a synchronizer on ``fabric_clk``
 
 All ports other than ``ahb_*`` are sampled and driven on the rising edge of ``core_clk``. The ``ahb_*`` ports are on the rising edge of ``fabric_clk``.
+
+Both clocks run while either reset is asserted and while the core initializes. At other times either clock may stop between edges, and an AHB transfer that needs the stopped side waits in wait states.
 
 Register space and tags
 -----------------------
@@ -232,13 +234,13 @@ Registers from the pool
    The free pool is one ring of 1024 entries. Allocation takes entries in order from the allocation count T and frees are written in order from the free count F, both modulo 1024. After a core reset entry n holds p(17+n) for n from 0 to 1006, T is 0 and F is 1007. The k-th register that the block allocates is the entry at T, and T then advances by one. The k-th accepted free is written at F, and F then advances by one. The registers of a group are allocated in slot order. A restore sets T back (see Flush and restore) and leaves the ring as it is, so the registers between the restored T and the old T are handed out again, in the same order.
 
 Checkpoints
-   A group that contains a valid branch slot takes the next checkpoint if fewer than 128 are in use. Otherwise it goes on without one. Checkpoints are taken in order, 0 to 127 and round again, and the oldest is released when its group retires.
+   A group that contains a valid branch slot takes the next checkpoint if fewer than 128 are in use. Otherwise it goes on without one. Checkpoints are taken in order, 0 to 127 and round again, and the oldest is released when its group retires. A flush releases the checkpoints of the groups after the group that holds its point, and that group keeps its own until it retires.
 
 Group numbers
-   Groups are numbered in order, modulo 256, starting from 0 after a core reset. At most 256 groups are in flight (renamed and not retired). Decode is stalled while 256 are in flight.
+   Groups are numbered in order, modulo 256, starting from 0 after a core reset. At most 256 groups are in flight (renamed and not retired). Decode is stalled while 256 are in flight. With ``dsp_ready`` high, a group that waits for this limit is offered on the dispatch link from the third edge after the edge that takes the ``cmt_retire`` which makes room.
 
 Fold counters
-   When a group is renamed, the counters of the AHB registers FOLD_ZERO, FOLD_INLINE, FOLD_CONST and FOLD_ADDI advance by the number of its slots whose new mapping came from rules 1, 2, 3 and 4. A group that is squashed by a flush before it reaches dispatch may or may not have been counted.
+   When a group is renamed, the counters of the AHB registers FOLD_ZERO, FOLD_INLINE, FOLD_CONST and FOLD_ADDI advance by the number of its slots whose new mapping came from rules 1, 2, 3 and 4. A group that is squashed by a flush before it is offered on the dispatch link may or may not have been counted, and one that was offered has been.
 
 Throughput and latency
    With ``dsp_ready`` high, registers and history entries available and no flush, one group is taken and one is dispatched every cycle. A group taken at edge t is offered on the dispatch link from edge t+3 at the earliest, which is three cycles from the edge that loads it into the decode buffer to the edge that loads the dispatch buffer. ``dsp_ready`` may be held low for any time; the block holds the group and ``dec_ready`` falls when the two-entry buffers fill.
@@ -268,7 +270,7 @@ Commit
 
 Commit never waits. Every valid lane is accepted in every cycle, also during a flush, a restore or a walk. Lanes are taken in lane order, lane 0 first. A lane whose register is below p17 is dropped, so p0 and the constant registers never enter the pool. Commit must free only old mappings that dispatch marked with ``dsp_old_free``, each once, and only for slots that are not squashed. ``cmt_retire`` must name a group that dispatch has taken in an earlier cycle. Retiring a group releases its history entry and its checkpoint, if it has one.
 
-A freed register becomes allocatable once the word that holds it has been written to its bank, which takes four frees into that bank and a few cycles more. Rename stalls while a group needs more registers than are allocatable. Up to 24 registers can be held back in the gather buffers this way, so a checker must not expect a register to be handed out again at any particular time.
+A freed register becomes allocatable once the word that holds it has been written to its bank, which takes four frees into that bank. Rename stalls while a group needs more registers than are allocatable. With ``dsp_ready`` high, a group that waits for a freed register is offered on the dispatch link from the sixth edge after the edge that takes the free which completes that register's word. Up to 24 registers can be held back in the gather buffers, so a checker must not expect a register to be handed out again at any particular time.
 
 Flush and restore
 -----------------
@@ -305,9 +307,9 @@ Flush requests follow these rules:
 * ``flush_ckpt_valid`` may be 1 only if the group took a checkpoint, and ``flush_ckpt`` is then its number. A flush of a group with a checkpoint may still ask for a walk.
 * A group that is on the dispatch link in the flush cycle is younger than any flush point, and dispatch must drop it, whether or not it was taken. A decode transfer in the flush cycle is dropped too, because decode flushes its own queue.
 
-The block registers the flush at the first edge after it is on the pins (edge f). From edge f ``dsp_valid`` is low and ``dec_ready`` is low until the restore ends. Every group held inside the block at edge f is dropped.
+The block registers the flush at the first edge after it is on the pins (edge f). From edge f ``dsp_valid`` is low and ``dec_ready`` is low until the restore ends. ``dec_ready`` is also low in the cycle after every cycle in which ``flush_valid`` is high, even when that flush is ignored, so a flush on the pins in the last cycle of a restore ends it one cycle later. Every group held inside the block at edge f is dropped.
 
-A flush with a checkpoint ends within 4 cycles of the flush on the pins: ``dec_ready`` is high again from edge f+3 at the latest, with the map table, T and the free-list head words restored. A flush without a checkpoint walks the history one group a cycle, from the youngest group that reached the dispatch buffer back to group g, and ends a few cycles after the walk.
+A flush with a checkpoint ends within 4 cycles of the flush on the pins: ``dec_ready`` is high again from edge f+3 at the latest, with the map table, T and the free-list head words restored. A flush without a checkpoint walks the history one group a cycle, from the youngest group that reached the dispatch buffer back to group g. A walk of n groups ends with ``dec_ready`` high from edge f+n+5 (from edge 77 for a walk of 2 groups whose flush is registered at edge 70). A walk that waited for a running restore starts as if its flush were registered at the first edge of that restore's last cycle.
 
 When flushes meet, the outcome is defined as follows. Age is counted from the oldest group in flight, and for one group a smaller keep is the older point.
 
@@ -384,7 +386,7 @@ AHB-Lite target
      - 1
      - ERROR response when 1
 
-A transfer is started by an address phase with ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans`` NONSEQ or SEQ. Bursts of SINGLE and INCR work as single transfers. The target has one transfer outstanding. It inserts wait states (``ahb_hreadyout`` low) while the transfer crosses into the core domain and back, and completes with OKAY or with the two-cycle ERROR response. A read takes 5 ``fabric_clk`` cycles in its data phase and a write 6, at most 7 and 8 when a synchronizer resolves late. A transfer issued right behind another waits for the previous acknowledge to fall, up to about 11 cycles. ``ahb_hrdata`` is 0 except in the last cycle of a read with OKAY.
+A transfer is started by an address phase with ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans`` NONSEQ or SEQ. Bursts of SINGLE and INCR work as single transfers. The target has one transfer outstanding. It inserts wait states (``ahb_hreadyout`` low) while the transfer crosses into the core domain and back, and completes with OKAY or with the two-cycle ERROR response. A read takes 5 ``fabric_clk`` cycles in its data phase and a write 6, at most 7 and 8 when a synchronizer resolves late. A transfer issued right behind another waits for the previous acknowledge to fall and takes 7 or 8 cycles, read or write, at most 11 when the synchronizers resolve late. A transfer that the core half refuses (an address outside the register table, or a write that the register does not take) takes one cycle more than these figures, because its ERROR response has two cycles. ``ahb_hrdata`` is 0 except in the last cycle of a read with OKAY.
 
 A transfer gets ERROR, and changes nothing, when:
 
@@ -411,7 +413,7 @@ Addresses are byte addresses. Unused bits read as 0 and are ignored on writes. E
      - STATUS
      - RO
      - 0
-     - [0] ready (out of reset, free list initialized), [1] idle (no group in the pipeline or in flight, and no restore running)
+     - [0] ready (out of reset, free list initialized), [1] idle (no group in the pipeline or in flight, and no restore running). A group counts from the edge that takes it from decode until the edge at which it retires, or until the restore that squashes it ends.
    * - 0x004
      - IDIOM_EN
      - RW
@@ -470,7 +472,7 @@ Addresses are byte addresses. Unused bits read as 0 and are ignored on writes. E
 
 In release 1.1, counters wrap at 2\ :sup:`32`. A write to ECC_COUNT or a FOLD counter sets it to 0, and counts from groups renamed while the write crosses may land before or after the clear. Release 1.2 loads the written value and stops at the top instead (section Counters from release 1.2).
 
-ECC_INJECT: a write with bit 8 set arms the injection. The next code word that the free list writes from its gather buffers (not the words written at initialization) is stored with bit [5:0] inverted, and bit 8 then clears. Bits 0 to 39 are the four register numbers (register r of the word in bits 10r+9 to 10r) and bits 40 to 45 the check bits. Each time that word is read into a head buffer, the error is corrected, the registers come out right, and ECC_COUNT advances by one. A restore can read the word again, so one injection can count more than once. A bit number above 45 inverts nothing but still disarms. Release 1.4 refuses such a write instead (section ECC_INJECT from release 1.4).
+ECC_INJECT: a write with bit 8 set arms the injection. The next code word that the free list writes from its gather buffers (of several written in one cycle, the lowest-numbered bank's) is stored with bit [5:0] inverted, and bit 8 then clears. The words written at initialization never take the error. Bits 0 to 39 are the four register numbers (register r of the word in bits 10r+9 to 10r) and bits 40 to 45 the check bits. Each time that word is read into a head buffer, the error is corrected, the registers come out right, and ECC_COUNT advances by one. A restore can read the word again, so one injection can count more than once. A bit number above 45 inverts nothing but still disarms. Release 1.4 refuses such a write instead (section ECC_INJECT from release 1.4).
 
 Counters from release 1.2
 -------------------------
@@ -497,7 +499,7 @@ N is, for a fold counter, the number of slots of the renamed group whose new map
 
 A write is performed in one ``core_clk`` cycle, after the address phase and before ``ahb_hreadyout`` rises for it. If a group is renamed, or an error is corrected, in that same cycle, the write wins and that cycle's count is lost. Groups renamed and errors corrected in earlier cycles are counted into the old value, which the write replaces. Those in later cycles are counted from W. Seen from the bus, a read that follows the write therefore returns min(W + C, 0xFFFF_FFFF), where C counts at least what was renamed or corrected after the write completed and at most what was renamed or corrected after its address phase.
 
-A read returns the value in the cycle in which the core performs it, and the order between a read and a count in that cycle is free. A core reset sets every counter to 0. A fabric reset changes no counter, and a write that has reached the core half when the fabric reset is asserted is performed with its whole value or not at all. A group squashed by a flush before it reaches dispatch may or may not have been counted, as in release 1.1.
+A read returns the value in the cycle in which the core performs it, and the order between a read and a count in that cycle is free. A core reset sets every counter to 0. A fabric reset changes no counter, and a write that has reached the core half when the fabric reset is asserted is performed with its whole value or not at all. As in release 1.1, a group squashed by a flush before it is offered on the dispatch link may or may not have been counted, and one that was offered has been.
 
 ECC_INJECT from release 1.4
 ---------------------------
@@ -554,7 +556,7 @@ Each reset can be asserted alone, at any time, and for any length at or above it
      - every core register, the held address, data and write flag of the bridge, and the synchronizer of the core's ready state
      - 4 ``fabric_clk`` cycles
 
-The core reset ends at the second rising edge of ``core_clk`` after ``core_rst_n`` rises. The block then initializes the free list for about 35 cycles with ``dec_ready`` low, and STATUS.ready rises when that is done. Commit, flush and decode must be idle from the assertion of ``core_rst_n`` until ``dec_ready`` first rises after it, because the block keeps nothing of the groups from before the reset. Inputs on these ports during that time are ignored.
+The core reset ends at the second rising edge of ``core_clk`` after ``core_rst_n`` rises. The block then initializes the free list for 36 cycles with ``dec_ready`` low, and STATUS.ready rises when that is done. Commit, flush and decode must be idle from the assertion of ``core_rst_n`` until ``dec_ready`` first rises after it, because the block keeps nothing of the groups from before the reset. Inputs on these ports during that time are ignored, except that ``dec_ready`` stays low while ``flush_valid`` is high.
 
 While the core is in reset or initializing, every AHB transfer gets ERROR and nothing is written. A transfer that is waiting for the core when ``core_rst_n`` is asserted ends with ERROR. One that the core has already answered may end with OKAY, and a read then returns the value from before the reset. Either way the core reset clears every register afterwards.
 

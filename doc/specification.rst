@@ -124,7 +124,7 @@ Each bank has:
 
 A bank's head is allocatable when its head word is in the head buffer. At most 3 registers a bank, 24 in all, wait in gather buffers.
 
-1007 is not a multiple of 32, so initialization writes 31 full words in each bank (p17 to p1008, ring entries 0 to 991) and preloads each gather buffer with the rest of its bank (p1009 to p1023, two registers in banks 0 to 6 and one in bank 7). Then the first two words of each bank are read into its head buffer. ``dec_ready`` stays low and STATUS.ready stays 0 until that is done, about 35 cycles after the core reset ends.
+1007 is not a multiple of 32, so initialization writes 31 full words in each bank (p17 to p1008, ring entries 0 to 991) and preloads each gather buffer with the rest of its bank (p1009 to p1023, two registers in banks 0 to 6 and one in bank 7). Then the first two words of each bank are read into its head buffer. ``dec_ready`` stays low and STATUS.ready stays 0 until that is done, 36 cycles after the core reset ends.
 
 The code is checked on every word read into a head buffer. A single-bit error is corrected and counted in ECC_COUNT. ECC_INJECT inverts one bit of the next word that a gather buffer writes, so the correction path can be tested from the bus.
 
@@ -181,7 +181,7 @@ Checkpoint restore (``flush_ckpt_valid`` = 1), for a flush at point (g, k) with 
 
 The first head word is in place at edge f+3. If the kept registers cross into the next head word, that bank's second word arrives at edge f+4, before any group can reach F. After the restore Y = g, T_R = T, N = g+1 and the checkpoint count is c+1. The staging register of the squashed group that loaded R at edge f never writes its snapshot, and its record never counts, because Y has moved back past it.
 
-Walk (``flush_ckpt_valid`` = 0): the history is walked from Y back to g, one record a cycle, starting one cycle after the flush is decided. The record of the group that loaded R at edge f is written to the SRAM in cycle 1 as usual, so the walk reads every record, the youngest included, from the SRAM. Each record is decoded at the SRAM output into a register per slot (write enable, destination and old mapping) and undone two cycles after its read, and T_R drops in that cycle, so the map's write ports are driven only from flops. Every slot of the records after g, and the slots from k on of record g, are undone: the map entry of the slot's destination takes its old mapping, T_R drops by one for each undone slot that took a register, and a group that is undone whole gives back its checkpoint. When several undone slots of one record write the same register, the earliest slot's old mapping wins, so the walk drives the map write ports in reverse slot order. Records are walked from young to old, so across records the oldest undone mapping is the one that stays. Record g is written back in the cycle it is undone. In the next cycle T = T_R, the head buffers are re-read, Y = g and N = g+1.
+Walk (``flush_ckpt_valid`` = 0): the history is walked from Y back to g, one record a cycle, starting one cycle after the flush is decided. The record of the group that loaded R at edge f is written to the SRAM in cycle 1 as usual, so the walk reads every record, the youngest included, from the SRAM. Each record is decoded at the SRAM output into a register per slot (write enable, destination and old mapping) and undone two cycles after its read, and T_R drops in that cycle, so the map's write ports are driven only from flops. Every slot of the records after g, and the slots from k on of record g, are undone: the map entry of the slot's destination takes its old mapping, T_R drops by one for each undone slot that took a register. Every group after g gives back its checkpoint, and g keeps its own, whatever k. When several undone slots of one record write the same register, the earliest slot's old mapping wins, so the walk drives the map write ports in reverse slot order. Records are walked from young to old, so across records the oldest undone mapping is the one that stays. Record g is written back in the cycle it is undone. In the next cycle T = T_R, the head buffers are re-read, Y = g and N = g+1.
 
 Every restore, of either kind, moves Y and T_R to the restored point, and the record staging register then holds the written-back record of g with nothing left to write. A second flush before any new group reaches R therefore walks only what lies between its point and the first one's. During a walk T and FREE_COUNT keep their values from before the flush until the walk ends.
 
@@ -203,7 +203,7 @@ Fabric reset length
    When ``fabric_rst_n`` falls the request clears at the next ``fabric_clk`` edge, within 2.5 ns. The request then crosses in at most 0.87 ns and takes up to three ``core_clk`` edges (2.61 ns) through the synchronizer, so the core half sees it low within 6.0 ns. If the core half had already taken the request, it has performed the access in that time and drops its acknowledge two cycles later, at 7.8 ns at the latest. The fabric half leaves reset two ``fabric_clk`` edges after ``fabric_rst_n`` rises, and its acknowledge synchronizer restarts from 0. A minimum assertion of 4 ``fabric_clk`` cycles (10 ns) therefore lets the acknowledge fall before the fabric half can start a new request.
 
 Core reset length
-   All core logic except the reset synchronizer resets synchronously, and the synchronizer holds its output asserted for two edges after ``core_rst_n`` rises. A minimum assertion of 4 ``core_clk`` cycles gives every flop at least four reset edges. The core's ready state stays low through the 35 initialization cycles, far longer than the 7.5 ns that the fabric half needs to see it, so a transfer that was waiting for the core is always ended with ERROR.
+   All core logic except the reset synchronizer resets synchronously, and the synchronizer holds its output asserted for two edges after ``core_rst_n`` rises. A minimum assertion of 4 ``core_clk`` cycles gives every flop at least four reset edges. The core's ready state stays low through the 36 initialization cycles, far longer than the 7.5 ns that the fabric half needs to see it, so a transfer that was waiting for the core is always ended with ERROR.
 
 Clocking, test and power
 ------------------------
