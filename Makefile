@@ -271,13 +271,13 @@ $(BUILD)/%/$(TOP).gds: $(call hashed,$(BUILD)/%/$(TOP).odb flow/gds.py $(TECH7_L
 	    $(LAYOUT_LEFS:%=--lef %) $(CELL_GDS:%=--gds %) 2>&1 | tee $(@D)/gds.log
 
 # ---------------------------------------------------------------- hand-off views
-# Views for the chip of the released stage (VIEWS_FROM, the metal fix of release 1.4 by default), in build/views.
+# Views for the chip of the released stage (VIEWS_FROM, the bank-stall fix of release 1.5 by default), in build/views.
 # Each rule depends on the checksums of its inputs, so that a view is written again only when the
 # content of one of them changes.
 
 .PHONY: check-views check-views-bad
 
-VIEWS_FROM ?= inject
+VIEWS_FROM ?= stall
 export VIEWS_FROM
 VIEWS_SRC := $(BUILD)/$(VIEWS_FROM)
 VIEWS_DIR := $(BUILD)/views
@@ -539,20 +539,20 @@ check-xprop-bad:
 include tools/equiv.mk
 
 # ---------------------------------------------------------------- sign-off
-# make signoff builds release 1.4 from the committed files: the base layout (release 1.1), the counters
-# ECO (release 1.2), the spares ECO (release 1.3) and the metal fix on it. It checks that the routed DEF
-# of each earlier release is the released one byte for byte (runs/releases.sha256), runs the project's
-# own checks and the proof on release 1.4, and then the sign-off command, and fails if any of them
-# fails. It runs outside CI. signoff-base, signoff-counters and signoff-spares judge releases 1.1, 1.2
-# and 1.3 on their own.
+# make signoff builds release 1.5 from the committed files: the base layout (release 1.1), the counters
+# ECO (release 1.2), the spares ECO (release 1.3), the metal fix of ECC_INJECT (release 1.4) and the
+# bank-stall fix on it. It checks that the routed DEF of each earlier release is the released one byte
+# for byte (runs/releases.sha256), runs the project's own checks and the proof on release 1.5, and then
+# the sign-off command, and fails if any of them fails. It runs outside CI. signoff-base,
+# signoff-counters, signoff-spares and signoff-inject judge releases 1.1 to 1.4 on their own.
 OWN_CHECKS := check-route check-route-notch check-floorplan-routed check-stack check-slvt check-clock check-scan check-xprop equiv
 SIGNOFF_JOBS ?= 4
 
 .PHONY: signoff signoff-base check-releases check-releases-bad
-signoff: $(BUILD)/inject/$(TOP).gds
+signoff: $(BUILD)/stall/$(TOP).gds
 	@status=0; \
 	$(MAKE) --no-print-directory check-releases || { status=1; echo "signoff: check-releases failed"; }; \
-	$(MAKE) --no-print-directory signoff-inject || status=1; \
+	$(MAKE) --no-print-directory signoff-stall || status=1; \
 	exit $$status
 
 # The routed DEF of releases 1.1 to 1.4, each equal to the released one
@@ -1084,3 +1084,178 @@ check-inject-timing-bad:
 	test "$$(grep -c 'FAIL: setup: u_b.q_reg/D changed by -20.00 ps' $(BUILD)/check_bad/endpoints_bad.log)" = 1
 	! grep -q 'FAIL: hold' $(BUILD)/check_bad/endpoints_bad.log
 	@echo "endpoints_bad: the comparison stopped on the one endpoint"
+
+# ---------------------------------------------------------------- release 1.5: the bank-stall fix
+# Stage F asks a free-list head only for the slots that take a register, so that a group whose add
+# immediates fold does not wait for the free list. The fix is a functional ECO on release 1.4's routed
+# database (build/stall): new cells give the stall logic each slot's allocation bit, read from register
+# I's fold flops through buffers beside them, and only their nets and the start nets whose pins changed
+# are routed again. No start cell moves or changes, and DECAP fill makes room for the new cells. The
+# patches in eco/stall apply after those of eco/counters and eco/inject to a copy of the sources in
+# build/stall/src. signoff/goatfish_rnm_stall.toml judges the result against the same limits.
+
+.PHONY: stall stall-src stall-synth stall-bench
+
+STALL := $(BUILD)/stall
+STALL_SRC := $(STALL)/src
+STALL_JSON := $(STALL)/design.json
+STALL_PATCHES := $(sort $(wildcard eco/stall/*.patch))
+STALL_SYNTH := $(STALL)/synth/$(TOP).v
+STALL_DB := $(STALL)/$(TOP).odb
+PNR_DIR += $(STALL)
+
+# The copy is made afresh and patched in release order; its RTL checksum file changes only when the
+# patched RTL does.
+$(STALL_JSON): $(call hashed,$(COUNTERS_PATCHES) $(INJECT_PATCHES) $(STALL_PATCHES) $(COUNTERS_COPIED) scripts/eco_design.py)
+	rm -rf $(STALL_SRC)
+	mkdir -p $(STALL_SRC)
+	cp -r rtl tb model design.json $(STALL_SRC)/
+	for patch in $(COUNTERS_PATCHES) $(INJECT_PATCHES) $(STALL_PATCHES); do \
+	  echo "stall: applying $$patch"; \
+	  patch -p1 --no-backup-if-mismatch -d $(STALL_SRC) < $$patch; \
+	done
+	python3 scripts/eco_design.py $(STALL_SRC) $@
+	( cd $(STALL_SRC) && find rtl -type f | sort | xargs sha256sum ) > $(STALL)/rtl.sha256.new
+	if cmp -s $(STALL)/rtl.sha256.new $(STALL)/rtl.sha256; then rm $(STALL)/rtl.sha256.new; \
+	  else mv $(STALL)/rtl.sha256.new $(STALL)/rtl.sha256; echo "stall: patched RTL changed"; fi
+
+$(STALL)/rtl.sha256: | $(STALL_JSON)
+
+# RTL files of the patched copy, read when a recipe runs
+stall_rtl = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(STALL_JSON)"))["files"]))')
+
+stall-src: $(STALL_JSON)
+stall-synth: $(STALL_SYNTH)
+
+stall-bench: $(STALL_JSON)
+	$(MAKE) --no-print-directory bench DESIGN_JSON=$(STALL_JSON) BENCH_DIR=$(STALL)/bench
+
+# The patched RTL's synthesis, which sign-off's equiv compares with, the proof takes for hints and the
+# fix's cone analysis reads. The layout does not come from it.
+$(STALL_SYNTH): $(STALL)/rtl.sha256 $(call hashed,$(SDC_FILE) tools/synth.tcl) $(TECH7_LEF)
+	mkdir -p $(@D)
+	RTL_FILES="$(stall_rtl)" SYNTH_DIR=$(@D) $(SYNTH) 2>&1 | tee $(@D)/synth.log
+
+# arrival and slack of every net of release 1.4, from which the fix's gates are chosen
+$(STALL)/cone/arrivals.tsv: $(call hashed,$(INJECT_DB) flow/report_arrivals.tcl)
+	mkdir -p $(@D)
+	ARRIVAL_STAGE=inject ARRIVAL_OUTPUT=$@ $(PNR) flow/report_arrivals.tcl 2>&1 | tee $(@D)/report_arrivals.log
+
+# the new cells of the fix and the pins of the stall's logic that move to them, from release 1.4's
+# netlist and arrivals and the patched synthesis
+$(STALL)/cone/stall.tcl: $(call hashed,$(INJECT_DB) $(STALL_SYNTH) $(STALL)/cone/arrivals.tsv scripts/eco_stall_cone.py scripts/eco_cones.py scripts/netlist.py)
+	mkdir -p $(@D)
+	python3 scripts/eco_stall_cone.py --netlist $(INJECT)/$(TOP).v --patched $(STALL_SYNTH) --arrivals $(STALL)/cone/arrivals.tsv \
+	    $(SS_LIBS:%=--lib %) --output $@ 2>&1 | tee $(@D)/eco_stall_cone.log
+
+# Distance (um) around each new cell within which DECAP fill makes room for it
+export STALL_ROOM := 1.0
+
+# Setup slack (ps) that the repair of the new cells aims for on the global routes
+export STALL_SETUP_MARGIN := 20
+
+# Buffer put beside each register whose output the new cells read
+export STALL_ISOLATION_BUFFER := BUFx4_ASAP7_75t_SL
+
+# Nets downstream of the stall, counted from its tops, that the repair may buffer
+export STALL_REPAIR_NETS := 3000
+
+# the settings, in a file rewritten only when they change
+.PHONY: stall-settings
+$(STALL)/settings.txt: stall-settings
+	@mkdir -p $(@D)
+	@echo "STALL_ROOM=$(STALL_ROOM) STALL_SETUP_MARGIN=$(STALL_SETUP_MARGIN) STALL_ISOLATION_BUFFER=$(STALL_ISOLATION_BUFFER)" \
+	    "STALL_REPAIR_NETS=$(STALL_REPAIR_NETS) COUNTERS_HOLD_MARGIN=$(COUNTERS_HOLD_MARGIN)" > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; echo "stall: settings changed"; fi
+
+# the new cells placed and legalized on release 1.4's database, repaired, and globally routed
+STALL_ROUTE_DB := $(STALL)/route/$(TOP).odb
+$(STALL_ROUTE_DB): $(call hashed,$(INJECT_DB) $(STALL)/cone/stall.tcl $(SDC_FILE) flow/setup.tcl flow/ports.tcl flow/eco_stall.tcl \
+                   $(STALL)/settings.txt)
+	mkdir -p $(@D)
+	$(PNR) flow/eco_stall.tcl 2>&1 | tee $(@D)/eco_stall.log
+
+$(STALL)/route/routed.def: $(call hashed,$(STALL_ROUTE_DB) flow/detail_route.tcl)
+	ROUTE_DIR=$(@D) $(DROUTE) flow/detail_route.tcl 2>&1 | tee $(@D)/detail_route.log
+
+$(STALL_DB): $(call hashed,$(STALL)/route/routed.def $(SDC_FILE) flow/setup.tcl flow/finish.tcl)
+	ROUTE_DIR=$(STALL)/route STAGE=stall $(PNR) flow/finish.tcl 2>&1 | tee $(@D)/finish.log
+
+stall: $(STALL_DB) $(STALL)/$(TOP).gds
+
+# worst paths through the cells that the fix added, on its extracted wires
+.PHONY: stall-report
+stall-report: $(STALL_DB)
+	$(PNR) flow/report_stall.tcl 2>&1 | tee $(STALL)/report_stall.log
+
+# proof of the fix's netlist against the patched RTL, with the patched synthesis as hints
+.PHONY: stall-equiv
+stall-equiv: $(STALL_DB) $(STALL_SYNTH)
+	$(MAKE) --no-print-directory equiv NETLIST=$(STALL)/$(TOP).v EQUIV_RTL="$(stall_rtl)" EQUIV_SYNTH=$(STALL)/synth
+
+# The spares that release 1.4 took, still connected as its list says; every other spare still tied and
+# open; the reach of the spares by kind, with the fix's new cells in place
+.PHONY: check-stall-spares
+check-stall-spares: $(STALL_DB)
+	$(CHECK_SPARES) --used $(INJECT)/route/spares_used.tsv $(STALL)/$(TOP).def 2>&1 | tee $(STALL)/check_spares.log
+
+# The fix's [frozen] table in signoff/goatfish_rnm_stall_frozen.toml: stall-frozen writes it again from
+# the layouts, and check-stall-frozen fails when the committed table differs from the one that they give
+# or when a start cell other than DECAP fill was moved, changed or removed.
+STALL_FROZEN := signoff/$(TOP)_stall_frozen.toml
+STALL_FROZEN_ARGS = --stall --start $(INJECT)/$(TOP).def --final $(STALL)/$(TOP).def --start-name '$$build/inject/$(TOP).def'
+.PHONY: stall-frozen check-stall-frozen
+stall-frozen: $(STALL_DB)
+	python3 scripts/eco_frozen.py $(STALL_FROZEN_ARGS) --output $(STALL_FROZEN)
+
+check-stall-frozen: $(STALL_DB)
+	python3 scripts/eco_frozen.py $(STALL_FROZEN_ARGS) --output $(STALL)/frozen.toml 2>&1 | tee $(STALL)/check_frozen.log
+	diff $(STALL_FROZEN) $(STALL)/frozen.toml
+
+# Every endpoint's setup (SS) and hold (FF) slack of release 1.5 within 2% of the period of release
+# 1.4's, by the flow's own timing of both stages, apart from the endpoints that a net of the fix reaches
+.PHONY: check-stall-timing
+STALL_SLACKS := $(STALL)/slacks
+check-stall-timing: $(STALL_DB) $(INJECT_DB)
+	mkdir -p $(STALL_SLACKS)
+	SLACK_STAGE=inject SLACK_OUTPUT=$(STALL_SLACKS)/inject $(PNR) scripts/endpoint_slacks.tcl 2>&1 \
+	    | tee $(STALL_SLACKS)/inject.log
+	SLACK_STAGE=stall SLACK_OUTPUT=$(STALL_SLACKS)/stall SLACK_FIX_NETS=$(STALL)/route/fix_nets.txt \
+	    $(PNR) scripts/endpoint_slacks.tcl 2>&1 | tee $(STALL_SLACKS)/stall.log
+	python3 scripts/compare_endpoints.py --before $(STALL_SLACKS)/inject --after $(STALL_SLACKS)/stall \
+	    --fix $(STALL_SLACKS)/stall.fix --limit $(PERIOD_PCT_PS) 2>&1 | tee $(STALL_SLACKS)/compare.log
+
+# The own checks of the routed layout, scan and reset on the fix, its frozen cells and spares, the
+# paths through it and every endpoint's slack against release 1.4's. The fix adds cells, so every mask
+# may change and the layers are not compared.
+.PHONY: stall-checks signoff-stall
+# The reset check reads the patched RTL, which the fix's layout does not need, so the copy is made first.
+stall-checks: $(STALL)/$(TOP).gds $(STALL_JSON)
+	@status=0; \
+	for check in $(filter-out equiv,$(OWN_CHECKS)); do \
+	  echo "stall-checks: make $$check"; \
+	  $(MAKE) --no-print-directory $$check SIGNOFF_STAGE=stall NETLIST=$(STALL)/$(TOP).v \
+	      XPROP_RTL="$(stall_rtl)" SCAN_SPARES='spare_*' || { status=1; echo "stall-checks: $$check failed"; }; \
+	done; \
+	for check in check-stall-frozen check-stall-spares stall-report check-stall-timing; do \
+	  echo "stall-checks: make $$check"; \
+	  $(MAKE) --no-print-directory $$check || { status=1; echo "stall-checks: $$check failed"; }; \
+	done; \
+	exit $$status
+
+# the own checks and the proof, then the fix's sign-off
+STALL_SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)_stall
+signoff-stall: $(STALL)/$(TOP).gds $(STALL_JSON)
+	@status=0; \
+	$(MAKE) --no-print-directory stall-checks || status=1; \
+	$(MAKE) --no-print-directory stall-equiv || { status=1; echo "signoff-stall: stall-equiv failed"; }; \
+	signoff run signoff/$(TOP)_stall.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --record \
+	    --out $(STALL_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory check-stall-signoff-timing || { status=1; echo "signoff-stall: check-stall-signoff-timing failed"; }; \
+	exit $$status
+
+# Setup and hold of the fix's sign-off within 2% of the period of release 1.4's recorded figures
+.PHONY: check-stall-signoff-timing
+check-stall-signoff-timing:
+	python3 scripts/compare_timing.py --record runs/signoff.csv --reference $(TOP)_inject \
+	    --figure setup_slack_ns --figure hold_slack_ns --report $(STALL_SIGNOFF_OUT)/report.json

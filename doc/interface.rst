@@ -526,6 +526,11 @@ A refused write is the two-cycle ERROR response of any refused transfer. An inje
 
 The resets apply as for any write. During a core reset, and while the core initializes, the write gets ERROR because the core is not ready, whatever its bits. A write that starts in the first cycle after a fabric reset ends is refused or performed as the table says.
 
+Bank stall from release 1.5
+---------------------------
+
+Releases 1.1 to 1.4 count a slot that rule 4 folds (an add immediate whose source is known in the group) as one that takes a register when they check the heads of the free-list banks, though it takes none. A group with such a slot is therefore held until the heads of as many banks, counted from the bank of T, as it has slots with a destination outside rules 1 to 3 are allocatable, and with no free from commit it can be held without end. The tags and registers that the group gets, and every other group, are as specified. From release 1.5 a group waits only for the heads of the registers that it takes, as section Commit says, and a group that takes no register never waits for the free list.
+
 Constant table
 --------------
 
