@@ -16,21 +16,23 @@ fi
 max_threads=${CI_THREADS:-14}
 
 names=()
-declare -A command text needs after threads
+declare -A command text needs after threads rerun
 
-# Record a step: step NAME [--needs "STEPS"] [--after "STEPS"] [--threads N] COMMAND...
+# Record a step: step NAME [--needs "STEPS"] [--after "STEPS"] [--threads N] [--again] COMMAND...
 # A step starts once every step in --needs has passed and every step in --after has ended, whatever
 # its result, and only while its threads fit in what is free. --after keeps apart two steps that
-# write the same work folder without one reading the other's result.
+# write the same work folder without one reading the other's result. A step with --again that fails
+# runs once more.
 step() {
     local name=$1
     shift
-    local step_needs="" step_after="" step_threads=1 other
+    local step_needs="" step_after="" step_threads=1 step_again="" other
     while [ $# -gt 0 ]; do
         case $1 in
             --needs) step_needs=$2; shift 2 ;;
             --after) step_after=$2; shift 2 ;;
             --threads) step_threads=$2; shift 2 ;;
+            --again) step_again=1; shift ;;
             *) break ;;
         esac
     done
@@ -54,11 +56,13 @@ step() {
     needs[$name]=$step_needs
     after[$name]=$step_after
     threads[$name]=$step_threads
+    rerun[$name]=$step_again
 }
 
-# sign-off of the sources: lock, design, bench, coverage and mutants
-step signoff_function --threads 2 \
-    signoff run signoff/goatfish_rnm.toml --only lock,design,bench,coverage,mutants -j 2 --out build/signoff/ci_function
+# sign-off of the sources: the lock on its own, then design, bench, coverage and mutants
+step signoff_lock signoff run signoff/goatfish_rnm.toml --only lock -j 1 --out build/signoff/ci_lock
+step signoff_function --threads 2 --again \
+    signoff run signoff/goatfish_rnm.toml --only design,bench,coverage,mutants -j 2 --out build/signoff/ci_function
 
 # technology setup and its bad inputs
 step tech make check-tech THREADS=1
@@ -110,7 +114,7 @@ step equiv_bad --needs place --threads 3 make equiv-bad THREADS=3
 # can run beside those of the other stages.
 step counters_src make counters-src THREADS=1
 step counters_function --needs counters_src --threads 2 \
-    signoff run signoff/goatfish_rnm_counters.toml --only lock,design,bench,coverage,mutants -j 2 \
+    signoff run signoff/goatfish_rnm_counters.toml --only design,bench,coverage,mutants -j 2 \
     --out build/signoff/ci_counters_function
 step counters --needs "route counters_src" --threads 8 make counters THREADS=8
 step counters_frozen_bad make check-counters-frozen-bad THREADS=1
@@ -140,7 +144,7 @@ step spares_frozen --needs spares --threads 2 \
 # of the sources, its synthesis for the proof, and the bad cases of its checks
 step inject_src make inject-src THREADS=1
 step inject_function --needs inject_src --threads 2 \
-    signoff run signoff/goatfish_rnm_inject.toml --only lock,design,bench,coverage,mutants -j 2 \
+    signoff run signoff/goatfish_rnm_inject.toml --only design,bench,coverage,mutants -j 2 \
     --out build/signoff/ci_inject_function
 step inject --needs spares --threads 8 make inject THREADS=8
 step inject_checks --needs inject --threads 4 \
@@ -154,14 +158,28 @@ step inject_frozen --needs inject --threads 2 \
 step inject_bad --needs place make check-inject-frozen-bad check-spares-used-bad check-inject-timing-bad THREADS=1
 step layers_bad --needs spares --threads 2 make check-layers-bad THREADS=2
 
-# hand-off views of the metal fix's stage, compared with its own timing and layout, and the bad copy
+# release 1.5: the bank-stall fix on release 1.4's routed database, with the patched copy of the sources
+step stall_src make stall-src THREADS=1
+step stall_function --needs stall_src --threads 2 \
+    signoff run signoff/goatfish_rnm_stall.toml --only design,bench,coverage,mutants -j 2 \
+    --out build/signoff/ci_stall_function
+step stall --needs "inject stall_src" --threads 8 make stall THREADS=8
+step stall_checks --needs stall --threads 4 \
+    make stall-checks OWN_CHECKS="$layout_checks equiv" THREADS=4 CHECK_THREADS=4
+step stall_clock --needs stall --threads 2 make check-clock SIGNOFF_STAGE=stall THREADS=2
+step stall_equiv --needs stall --threads 4 make stall-equiv THREADS=4
+step stall_frozen --needs stall --threads 2 \
+    signoff run signoff/goatfish_rnm_stall.toml --only frozen -j 2 --out build/signoff/ci_stall_frozen
+
+# hand-off views of the bank-stall fix's stage, compared with its own timing and layout, and the bad copy
 # Both comparisons build the block's timing reports in build/views/work.
-step views --needs inject --threads 4 make views THREADS=4
+step views --needs stall --threads 4 make views THREADS=4
 step views_check --needs views --threads 4 make check-views THREADS=4
 step views_bad --needs views --after views_check make check-views-bad THREADS=1
 
 # With CI_DRY_RUN=1, each step sleeps for its entry in CI_DRY_TIMES ("NAME=SECONDS ...", else 1 s)
-# instead of running, and the steps named in CI_DRY_FAIL fail.
+# instead of running, the steps named in CI_DRY_FAIL fail, and those in CI_DRY_FAIL_ONCE fail on their
+# first run only.
 declare -A dry_seconds
 for entry in ${CI_DRY_TIMES:-}; do
     dry_seconds[${entry%%=*}]=${entry#*=}
@@ -177,6 +195,10 @@ run_command() {
     sleep "${dry_seconds[$name]:-1}"
     if [[ " ${CI_DRY_FAIL:-} " == *" $name "* ]]; then
         echo "dry run: $name fails as asked"
+        return 1
+    fi
+    if [[ " ${CI_DRY_FAIL_ONCE:-} " == *" $name "* ]] && [ -z "${again[$name]:-}" ]; then
+        echo "dry run: $name fails its first run as asked"
         return 1
     fi
 }
@@ -223,24 +245,47 @@ failures=()
 misses=()
 used=0
 peak=0
-declare -A state start_time step_of_pid
+declare -A state start_time step_of_pid again
 for name in "${names[@]}"; do
     state[$name]=waiting
 done
 
-# Count a step that ended, and print its result
+# Count a step that ended, and print its result. A failure of a step listed under its name in
+# signoff/pending is a listed miss. A step with --again that fails runs once more, and its second run
+# decides: when that passes and the step is listed, the first failure is a listed miss, and a second
+# failure fails the step whether it is listed or not.
 finish() {
     local name=$1 status=$2
     local span="in $((SECONDS - start_time[$name])) s (from +${start_time[$name]} s to +$SECONDS s)"
-    if [ "$status" -eq 0 ]; then
+    local row
+    row=$(grep "^$name " signoff/pending 2>/dev/null | cut -c1-200)
+    if [ "$status" -eq 0 ] && [ -n "${again[$name]:-}" ] && [ -n "$row" ]; then
+        state[$name]=passed
+        passed=$((passed + 1))
+        listed=$((listed + 1))
+        misses+=("$name")
+        echo "ci: step $name passed its second run $span; its first failure is listed in signoff/pending: $row"
+    elif [ "$status" -eq 0 ] && [ -n "${again[$name]:-}" ]; then
+        state[$name]=failed
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "ci: step $name passed its second run $span, but its first failure is not listed in signoff/pending"
+    elif [ "$status" -eq 0 ]; then
         state[$name]=passed
         passed=$((passed + 1))
         echo "ci: step $name passed $span"
-    elif grep -q "^$name " signoff/pending 2>/dev/null; then
+    elif [ -n "${rerun[$name]}" ] && [ -z "${again[$name]:-}" ]; then
+        state[$name]=waiting
+        again[$name]=1
+        mv "$log_dir/$name.log" "$log_dir/$name.first.log"
+        echo "ci: step $name failed $span, so it runs once more; last lines of $log_dir/$name.first.log:"
+        tail -n 30 "$log_dir/$name.first.log" | sed "s/^/ci:   | /"
+        return
+    elif [ -z "${rerun[$name]}" ] && [ -n "$row" ]; then
         state[$name]=listed
         listed=$((listed + 1))
         misses+=("$name")
-        echo "ci: step $name failed $span as listed in signoff/pending: $(grep "^$name " signoff/pending | cut -c1-200)"
+        echo "ci: step $name failed $span as listed in signoff/pending: $row"
         tail -n 30 "$log_dir/$name.log" | sed "s/^/ci:   | /"
     else
         state[$name]=failed
