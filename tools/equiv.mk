@@ -1,6 +1,6 @@
 # Equivalence of a netlist to the RTL
 
-.PHONY: equiv equiv-bad
+.PHONY: equiv equiv-bad equiv-netlists
 
 # netlist of any stage, such as build/synth, build/place or build/final
 NETLIST ?= $(BUILD)/place/$(TOP).v
@@ -61,3 +61,37 @@ equiv:
 equiv-bad:
 	$(call equiv_run,$(EQUIV_STAGE)_bad,--swap tests/cases/equiv_bad.swap,--expect different \
 	    --suspect $$(sed -n 's/^netlist_copy: \([^ ]*\) changed from .*/\1/p' $(EQUIV_ROOT)/$(EQUIV_STAGE)_bad/netlist_copy.log))
+
+# NETLIST against another netlist, EQUIV_GOLDEN (the patched synthesis of an ECO, which equiv proves
+# against the RTL), with the SRAM boxes of the RTL's reference. A routed ECO netlist whose stall logic
+# differs in structure from the synthesized one gave no answer against the RTL within 900 s, where the
+# two steps take a minute each.
+EQUIV_GOLDEN ?=
+equiv-netlists:
+	@test -f $(NETLIST) || { echo "equiv: FAIL: no netlist $(NETLIST)"; exit 1; }
+	@test -f "$(EQUIV_GOLDEN)" || { echo "equiv: FAIL: no golden netlist '$(EQUIV_GOLDEN)'"; exit 1; }
+	rm -rf $(EQUIV_ROOT)/$(EQUIV_STAGE)_netlists
+	mkdir -p $(EQUIV_ROOT)/$(EQUIV_STAGE)_netlists/in
+	@echo "equiv: $(NETLIST) against $(EQUIV_GOLDEN) in $(EQUIV_ROOT)/$(EQUIV_STAGE)_netlists"
+
+	# SRAM boxes from the RTL's reference, and both netlists with scan_out internal
+	@$(EQUIV_REF) --top $(TOP) -G SLOTS=$(SLOTS) $(RTL_INCLUDES:%=-I %) $(SYNTH_LIBS:%=--lib %) \
+	    --remove-port scan_out -o $(EQUIV_ROOT)/$(EQUIV_STAGE)_netlists/in/ref.v \
+	    $(EQUIV_RTL) 2>&1 | tee $(EQUIV_ROOT)/$(EQUIV_STAGE)_netlists/ref.log
+	rm $(EQUIV_ROOT)/$(EQUIV_STAGE)_netlists/in/ref.v
+	python3 scripts/netlist_copy.py $(EQUIV_GOLDEN) $(EQUIV_ROOT)/$(EQUIV_STAGE)_netlists/in/golden.v --internal scan_out \
+	    | tee $(EQUIV_ROOT)/$(EQUIV_STAGE)_netlists/golden_copy.log
+	python3 scripts/netlist_copy.py $(NETLIST) $(EQUIV_ROOT)/$(EQUIV_STAGE)_netlists/in/net.v --internal scan_out \
+	    | tee $(EQUIV_ROOT)/$(EQUIV_STAGE)_netlists/netlist_copy.log
+
+	# job
+	@{ cat tools/equiv_netlists.yaml; \
+	  echo "liberty_files: [$$(echo $(SYNTH_LIBS) | sed 's/ /, /g')]"; \
+	  echo "threads: $(EQUIV_THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_S)"; } > $(EQUIV_ROOT)/$(EQUIV_STAGE)_netlists/job.yaml
+
+	@echo "equiv: checking with a budget of $(EQUIV_WALL_S) s on $(EQUIV_THREADS) threads"
+	@status=0; \
+	( cd $(EQUIV_ROOT)/$(EQUIV_STAGE)_netlists && timeout $$(( $(EQUIV_WALL_S) + 300 )) $(EQUIV_RUN) job.yaml ) 2>&1 \
+	    | tee $(EQUIV_ROOT)/$(EQUIV_STAGE)_netlists/run.log || status=$$?; \
+	python3 tools/equiv_result.py $(EQUIV_ROOT)/$(EQUIV_STAGE)_netlists/report.json $$status --expect equal

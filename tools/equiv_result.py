@@ -14,7 +14,7 @@ def summarize(report, exit_code):
           f"peak {resources['peak_rss_mb']} MB")
     print(f"equiv: {comparison['compare_points_compared']} of {comparison['compare_points_comparable']} points "
           f"compared: {counted['outputs_compared']} outputs, {counted['box_pins_compared']} SRAM input pins")
-    print(f"equiv: {counted['stores'][0]} stored bits in the RTL, {counted['stores'][1]} in the netlist, "
+    print(f"equiv: {counted['stores'][0]} stored bits in the reference, {counted['stores'][1]} in the netlist, "
           f"instances dropped {counted['instances_dropped'][0]} and {counted['instances_dropped'][1]}")
     for assumption in report["assumes"]:
         print(f"equiv: assumes {assumption}")
