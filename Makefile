@@ -1188,10 +1188,27 @@ stall: $(STALL_DB) $(STALL)/$(TOP).gds
 stall-report: $(STALL_DB)
 	$(PNR) flow/report_stall.tcl 2>&1 | tee $(STALL)/report_stall.log
 
-# proof of the fix's netlist against the patched RTL, with the patched synthesis as hints
+# Proof of the fix's netlist against the patched RTL in two steps: the patched synthesis against the
+# RTL, then the fix's netlist against the patched synthesis. Proved against the RTL at once, with the
+# synthesis as hints, it gave no answer within 900 s, with 1,500 s and the reset named, and with
+# 2,400 s (record eco-stall).
 .PHONY: stall-equiv
 stall-equiv: $(STALL_DB) $(STALL_SYNTH)
-	$(MAKE) --no-print-directory equiv NETLIST=$(STALL)/$(TOP).v EQUIV_RTL="$(stall_rtl)" EQUIV_SYNTH=$(STALL)/synth
+	$(MAKE) --no-print-directory equiv NETLIST=$(STALL_SYNTH) EQUIV_STAGE=stall_synth EQUIV_RTL="$(stall_rtl)" \
+	    EQUIV_SYNTH=$(STALL)/synth
+	$(MAKE) --no-print-directory equiv-netlists NETLIST=$(STALL)/$(TOP).v EQUIV_GOLDEN=$(STALL_SYNTH) \
+	    EQUIV_RTL="$(stall_rtl)"
+
+# The netlist of release 1.4, whose stall waits for the folded slots, against the patched synthesis
+# must not pass the second step of the proof.
+.PHONY: check-stall-equiv-bad
+check-stall-equiv-bad: $(INJECT_DB) $(STALL_SYNTH)
+	mkdir -p $(BUILD)/check_bad
+	if $(MAKE) --no-print-directory equiv-netlists NETLIST=$(INJECT)/$(TOP).v EQUIV_GOLDEN=$(STALL_SYNTH) \
+	    EQUIV_RTL="$(stall_rtl)" EQUIV_STAGE=stall_bad > $(BUILD)/check_bad/stall_equiv_bad.log 2>&1; then \
+	    cat $(BUILD)/check_bad/stall_equiv_bad.log; echo "stall_equiv_bad: the bad case passed"; exit 1; fi
+	grep '^equiv:' $(BUILD)/check_bad/stall_equiv_bad.log
+	@echo "stall_equiv_bad: release 1.4's netlist was not proved equal to release 1.5's synthesis"
 
 # The spares that release 1.4 took, still connected as its list says; every other spare still tied and
 # open; the reach of the spares by kind, with the fix's new cells in place

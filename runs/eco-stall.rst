@@ -106,3 +106,30 @@ Results of trial 6
    finish: FF setup WNS 204.4 ps, TNS 0.0 ps; hold WNS 13.4 ps, TNS 0.0 ps
    report_stall: stall_setup: worst slack 12.5 ps (build/stall/stall_setup.rpt)
    report_stall: stall_hold: worst slack 22.1 ps (build/stall/stall_hold.rpt)
+
+The proof
+---------
+
+The project's proof of a routed netlist against the RTL gave no answer for the fix's netlist: with the
+patched synthesis as hints it found no relation between the registers within 900 s (twice), within
+1,500 s with the resets named, and within 2,400 s. The same proof of the patched synthesis against the
+patched RTL passes in 21 s, and so does release 1.4's netlist against its own patched RTL. Random
+simulation of the fix's netlist and the patched synthesis, from the same register values, found no
+difference at any of 17,203 register, clock gate and SRAM input pins over 8,192 patterns. The proof
+of release 1.5 therefore runs in two steps (``make stall-equiv``): the patched synthesis against the
+patched RTL, and the fix's netlist against the patched synthesis.
+
+.. code-block:: text
+
+   equiv: EQUIVALENT (exit 0) in 21 s, peak 2241 MB
+   equiv: 3425 of 3425 points compared: 1191 outputs, 2036 SRAM input pins
+   equiv: EQUIVALENT (exit 0) in 35 s, peak 1019 MB
+   equiv: 33551 of 33551 points compared: 1191 outputs, 2036 SRAM input pins
+
+Release 1.4's netlist against release 1.5's synthesis does not pass the second step
+(``make check-stall-equiv-bad``, a difference at ``u_checkpoints.entry_count[3]`` in 112 s).
+
+Not done: the bench was not run on the fix's netlist at gate level (sign-off's gate-level check runs
+in the release run); the stall logic was not rebuilt as a whole, so its old structure, with the rotation
+by T after the sort, stays on the path; the fold terms of each slot are built from register I's flops
+and not from the netlist's own fold logic, which lies farther from the stall logic.

@@ -168,6 +168,7 @@ step stall_checks --needs stall --threads 4 \
     make stall-checks OWN_CHECKS="$layout_checks equiv" THREADS=4 CHECK_THREADS=4
 step stall_clock --needs stall --threads 2 make check-clock SIGNOFF_STAGE=stall THREADS=2
 step stall_equiv --needs stall --threads 4 make stall-equiv THREADS=4
+step stall_equiv_bad --needs "inject stall" --threads 4 make check-stall-equiv-bad THREADS=4
 step stall_frozen --needs stall --threads 2 \
     signoff run signoff/goatfish_rnm_stall.toml --only frozen -j 2 --out build/signoff/ci_stall_frozen
 
