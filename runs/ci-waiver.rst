@@ -10,8 +10,9 @@ stood for steps that had never failed, and the third, ``signoff_function``, for 
 cause in the mutant check's run with no mutant on (record ``race-probe``).
 
 The rows of ``counters_function`` and ``inject_function`` are gone, so any failure of those steps, and
-of ``stall_function`` of release 1.5, fails CI. ``lock`` runs as a step of its own
-(``signoff_lock``), and no function step runs it. ``signoff_function`` is marked ``--again`` in
+of ``stall_function`` of release 1.5, fails CI. ``lock`` runs in a step of its own
+(``signoff_lock``, with the design check, since a run in a clone with no lock beside it would otherwise
+judge nothing and fail), and no function step runs it. ``signoff_function`` is marked ``--again`` in
 ``scripts/ci_steps.sh``: when it fails, it runs once more. Its first failure is a listed miss only when
 the second run passes and the step has its row, and a second failure fails CI whether the step is
 listed or not. A step without ``--again`` keeps the plain rule, and no such step has a row now.

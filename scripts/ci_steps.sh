@@ -59,8 +59,9 @@ step() {
     rerun[$name]=$step_again
 }
 
-# sign-off of the sources: the lock on its own, then design, bench, coverage and mutants
-step signoff_lock signoff run signoff/goatfish_rnm.toml --only lock -j 1 --out build/signoff/ci_lock
+# sign-off of the sources: the lock with the design check, which judges something where no lock is
+# beside the clone, then design, bench, coverage and mutants
+step signoff_lock signoff run signoff/goatfish_rnm.toml --only lock,design -j 1 --out build/signoff/ci_lock
 step signoff_function --threads 2 --again \
     signoff run signoff/goatfish_rnm.toml --only design,bench,coverage,mutants -j 2 --out build/signoff/ci_function
 
