@@ -375,3 +375,30 @@ Each run that decided something has a record in this folder. Figures are at SS u
      - -
      - -
      - -
+   * - ``eco-stall`` (bank-stall fix, trials 1 to 5)
+     - 685041c
+     - routed ECO on release 1.4: eight spares on M2 and M3; new cells with and without timing-driven places and downstream repair
+     - -198.1, -37.8, -52.0, -48.2, -30.7
+     - -126.2, -0.44, -1.99, -1.84, -0.21
+     - +34.6 (FF +13.4)
+     - -
+     - 0 router markers
+     - -
+   * - ``eco-stall`` (trial 6, release 1.5's layout)
+     - 685041c
+     - routed ECO on release 1.4: 27 new cells, a buffer beside each of the 20 registers that they read, repair; proof in two steps
+     - +3.7 (through the fix +12.5)
+     - 0
+     - +34.6 (FF +13.4)
+     - -
+     - 0 router markers
+     - 57 cells added, 203 DECAP removed
+   * - ``ci-waiver`` (listed misses in CI)
+     - ad82d95, c77610d
+     - CI only, dry runs: a listed step run once more; rows of never-failed steps removed; lock in a step of its own
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
