@@ -555,8 +555,9 @@ signoff: $(BUILD)/stall/$(TOP).gds
 	$(MAKE) --no-print-directory signoff-stall || status=1; \
 	exit $$status
 
-# The routed DEF of releases 1.1 to 1.4, each equal to the released one
-check-releases: $(ECO_DB) $(BUILD)/counters/$(TOP).odb $(BUILD)/spares/$(TOP).odb $(BUILD)/inject/$(TOP).odb
+# The routed DEF of releases 1.1 to 1.5, each equal to the released one
+check-releases: $(ECO_DB) $(BUILD)/counters/$(TOP).odb $(BUILD)/spares/$(TOP).odb $(BUILD)/inject/$(TOP).odb \
+                $(BUILD)/stall/$(TOP).odb
 	sha256sum -c runs/releases.sha256
 
 # A checksum that no file has must fail the comparison.

@@ -402,3 +402,12 @@ Each run that decided something has a record in this folder. Figures are at SS u
      - -
      - -
      - -
+   * - ``signoff-stall`` (release 1.5)
+     - 42b1d14
+     - sign-off of the bank-stall fix from a clean clone: SIGNOFF PASS, 29 checks
+     - +28.5
+     - 0
+     - +11.6 (FF)
+     - -
+     - 0 (87,717 stock markers)
+     - 16,629 + 7,960
