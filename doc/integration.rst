@@ -5,6 +5,16 @@ Integration notes
 
 The figures of the layout come from ``make integration-figures``, which writes ``build/integration/figures.txt`` from the signed-off stage (``SIGNOFF_STAGE``, by default ``eco``) and from a sign-off folder with the static IR output (``SIGNOFF_OUT``, by default the folder that ``make signoff`` writes). The figures given here were made on stage ``eco`` of the release run ``signoff-fifth`` (commit 934bb88, release 1.1), with the power and IR output of that run's ``signoff run``. Every table that holds such a figure says so in its title. Figures without that mark are set by the constraints or the specification and do not change with the layout.
 
+Changes in release 1.5
+----------------------
+
+Release 1.5 changes when one kind of group is renamed, by a functional ECO on release 1.4's layout. A group whose add immediates fold no longer waits for a free-list head that it does not use (Goatfish-RNM interface, section Bank stall from release 1.5). What you integrate against changes as follows:
+
+- The ports, the pin shapes, the pin order, the outline and the clock tree are release 1.4's, and so is every cell with its place, apart from 203 DECAP fill cells taken out (sign-off's ``[frozen]`` table of ``signoff/goatfish_rnm_stall.toml``). The fix adds 57 cells near register I and the stall logic (``eco_stall_*``, ``rebuffer1`` to ``rebuffer14`` and ``remap16`` to ``remap20``), so the netlist, the GDS and every mask differ from release 1.4's.
+- The views come from release 1.5's stage and pass ``make check-views``. Their port timing was not compared with release 1.4's. Sign-off's port figures of ``core_clk`` at SS moved by at most 1.4 ps (decode inputs +54.3 ps against +55.6 ps, dispatch outputs +100.2 ps against +98.9 ps, run record ``signoff-stall``).
+- Power (241.29 mW), leakage and IR drop (1.84%) are those of release 1.4 within 0.03 mW, and remain estimates.
+- All 1,448 spares that release 1.4 left stay tied and open, and every kind still has a spare within 25 um of every standard cell.
+
 Changes in release 1.4
 ----------------------
 
