@@ -59,3 +59,15 @@ machine. The run of 58fd832 after it passed all 56 steps in 2,668 s (44 minutes 
 thread-seconds of work (2,572 s on 14 threads; routing 1,117 s) and 2,823 s in the replay under the
 old ranking. The schedule keeps the wall time within 5% of the work in each of the three runs, and
 the work varies with the machine's speed.
+
+Release 1.5
+-----------
+
+Release 1.5 adds nine steps (``signoff_lock`` and the bank-stall fix's eight). In the clean-clone run
+of c77610d they had no step time and were ranked as steps of 0 s: all 65 steps passed in 38 minutes
+53 s (27,024 thread-seconds), and the stall stage waited from +1,238 s, when release 1.4's fix had
+passed, to +1,785 s for eight free threads. ``scripts/ci_seconds.txt`` was written again from that run
+(42b1d14). In the clean-clone run of 3502ba3 the stall stage started at +1,220 s, as soon as the fix
+before it passed, and all 65 steps passed in 33 minutes 33 s (2,013 s, 26,367 thread-seconds, 31.4
+minutes on 14 threads), so the work of the steps still bounds the time above the aim of 30 minutes.
+
