@@ -386,7 +386,7 @@ AHB-Lite target
      - 1
      - ERROR response when 1
 
-A transfer is started by an address phase with ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans`` NONSEQ or SEQ. Bursts of SINGLE and INCR work as single transfers. The target has one transfer outstanding. It inserts wait states (``ahb_hreadyout`` low) while the transfer crosses into the core domain and back, and completes with OKAY or with the two-cycle ERROR response. A read takes 5 ``fabric_clk`` cycles in its data phase and a write 6, at most 7 and 8 when a synchronizer resolves late. A transfer issued right behind another waits for the previous acknowledge to fall and takes 7 or 8 cycles, read or write, at most 11 when the synchronizers resolve late. A transfer that the core half refuses (an address outside the register table, or a write that the register does not take) takes one cycle more than these figures, because its ERROR response has two cycles. ``ahb_hrdata`` is 0 except in the last cycle of a read with OKAY.
+A transfer is started by an address phase with ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans`` NONSEQ or SEQ. Bursts of SINGLE and INCR work as single transfers. The target has one transfer outstanding. It inserts wait states (``ahb_hreadyout`` low) while the transfer crosses into the core domain and back, and completes with OKAY or with the two-cycle ERROR response. A read takes 5 ``fabric_clk`` cycles in its data phase and a write 6, at most 7 and 8 when a synchronizer resolves late. A transfer issued right behind one that ended with OKAY waits for its acknowledge to fall and takes 7 or 8 cycles, read or write, and one issued right behind an ERROR takes at most 7, all at most 11 when the synchronizers resolve late. A transfer that the core half refuses (an address outside the register table, or a write that the register does not take) takes one cycle more than these figures, because its ERROR response has two cycles. ``ahb_hrdata`` is 0 except in the last cycle of a read with OKAY.
 
 A transfer gets ERROR, and changes nothing, when:
 
