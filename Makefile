@@ -539,23 +539,24 @@ check-xprop-bad:
 include tools/equiv.mk
 
 # ---------------------------------------------------------------- sign-off
-# make signoff builds release 1.5 from the committed files: the base layout (release 1.1), the counters
+# make signoff builds release 1.6 from the committed files: the base layout (release 1.1), the counters
 # ECO (release 1.2), the spares ECO (release 1.3), the metal fix of ECC_INJECT (release 1.4) and the
-# bank-stall fix on it. It checks that the routed DEF of each earlier release is the released one byte
-# for byte (runs/releases.sha256), runs the project's own checks and the proof on release 1.5, and then
-# the sign-off command, and fails if any of them fails. It runs outside CI. signoff-base,
-# signoff-counters, signoff-spares and signoff-inject judge releases 1.1 to 1.4 on their own.
+# bank-stall fix on it (release 1.5), whose layout release 1.6 keeps. It checks that the routed DEF of
+# each release is the released one byte for byte (runs/releases.sha256), runs the project's own checks
+# and the proofs on release 1.6, and then the sign-off command, and fails if any of them fails. It runs
+# outside CI. signoff-base, signoff-counters, signoff-spares, signoff-inject and signoff-stall judge
+# releases 1.1 to 1.5 on their own.
 OWN_CHECKS := check-route check-route-notch check-floorplan-routed check-stack check-slvt check-clock check-scan check-xprop equiv
 SIGNOFF_JOBS ?= 4
 
 .PHONY: signoff signoff-base check-releases check-releases-bad
-signoff: $(BUILD)/stall/$(TOP).gds
+signoff: $(BUILD)/stall/$(TOP).gds $(RESTORE_JSON)
 	@status=0; \
 	$(MAKE) --no-print-directory check-releases || { status=1; echo "signoff: check-releases failed"; }; \
-	$(MAKE) --no-print-directory signoff-stall || status=1; \
+	$(MAKE) --no-print-directory signoff-restore || status=1; \
 	exit $$status
 
-# The routed DEF of releases 1.1 to 1.5, each equal to the released one
+# The routed DEF of releases 1.1 to 1.5, each equal to the released one (release 1.6 has release 1.5's)
 check-releases: $(ECO_DB) $(BUILD)/counters/$(TOP).odb $(BUILD)/spares/$(TOP).odb $(BUILD)/inject/$(TOP).odb \
                 $(BUILD)/stall/$(TOP).odb
 	sha256sum -c runs/releases.sha256
@@ -1248,12 +1249,14 @@ check-stall-timing: $(STALL_DB) $(INJECT_DB)
 # may change and the layers are not compared.
 .PHONY: stall-checks signoff-stall
 # The reset check reads the patched RTL, which the fix's layout does not need, so the copy is made first.
+# Release 1.6 names its own copy.
+STALL_CHECK_RTL = $(stall_rtl)
 stall-checks: $(STALL)/$(TOP).gds $(STALL_JSON)
 	@status=0; \
 	for check in $(filter-out equiv,$(OWN_CHECKS)); do \
 	  echo "stall-checks: make $$check"; \
 	  $(MAKE) --no-print-directory $$check SIGNOFF_STAGE=stall NETLIST=$(STALL)/$(TOP).v \
-	      XPROP_RTL="$(stall_rtl)" SCAN_SPARES='spare_*' || { status=1; echo "stall-checks: $$check failed"; }; \
+	      XPROP_RTL="$(STALL_CHECK_RTL)" SCAN_SPARES='spare_*' || { status=1; echo "stall-checks: $$check failed"; }; \
 	done; \
 	for check in check-stall-frozen check-stall-spares stall-report check-stall-timing; do \
 	  echo "stall-checks: make $$check"; \
@@ -1277,3 +1280,83 @@ signoff-stall: $(STALL)/$(TOP).gds $(STALL_JSON)
 check-stall-signoff-timing:
 	python3 scripts/compare_timing.py --record runs/signoff.csv --reference $(TOP)_inject \
 	    --figure setup_slack_ns --figure hold_slack_ns --report $(STALL_SIGNOFF_OUT)/report.json
+
+# ---------------------------------------------------------------- release 1.6: the pool-bound assertion
+# The free list's pool bound allows for the step of a checkpoint restore that an older checkpoint flush
+# cancels. The change touches assertions only, so release 1.6 is release 1.5's routed database with
+# the sources patched by eco/restore after the patches of releases 1.2, 1.4 and 1.5, in build/restore/src.
+# signoff/goatfish_rnm_restore.toml judges release 1.5's layout and synthesis against these sources.
+
+.PHONY: restore-src restore-synth restore-bench restore-equiv
+
+RESTORE := $(BUILD)/restore
+RESTORE_SRC := $(RESTORE)/src
+RESTORE_JSON := $(RESTORE)/design.json
+RESTORE_PATCHES := $(sort $(wildcard eco/restore/*.patch))
+RESTORE_SYNTH := $(RESTORE)/synth/$(TOP).v
+
+$(RESTORE_JSON): $(call hashed,$(COUNTERS_PATCHES) $(INJECT_PATCHES) $(STALL_PATCHES) $(RESTORE_PATCHES) $(COUNTERS_COPIED) scripts/eco_design.py)
+	rm -rf $(RESTORE_SRC)
+	mkdir -p $(RESTORE_SRC)
+	cp -r rtl tb model design.json $(RESTORE_SRC)/
+	for patch in $(COUNTERS_PATCHES) $(INJECT_PATCHES) $(STALL_PATCHES) $(RESTORE_PATCHES); do \
+	  echo "restore: applying $$patch"; \
+	  patch -p1 --no-backup-if-mismatch -d $(RESTORE_SRC) < $$patch; \
+	done
+	python3 scripts/eco_design.py $(RESTORE_SRC) $@
+	( cd $(RESTORE_SRC) && find rtl -type f | sort | xargs sha256sum ) > $(RESTORE)/rtl.sha256.new
+	if cmp -s $(RESTORE)/rtl.sha256.new $(RESTORE)/rtl.sha256; then rm $(RESTORE)/rtl.sha256.new; \
+	  else mv $(RESTORE)/rtl.sha256.new $(RESTORE)/rtl.sha256; echo "restore: patched RTL changed"; fi
+
+$(RESTORE)/rtl.sha256: | $(RESTORE_JSON)
+
+restore_rtl = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(RESTORE_JSON)"))["files"]))')
+
+restore-src: $(RESTORE_JSON)
+restore-synth: $(RESTORE_SYNTH)
+
+restore-bench: $(RESTORE_JSON)
+	$(MAKE) --no-print-directory bench DESIGN_JSON=$(RESTORE_JSON) BENCH_DIR=$(RESTORE)/bench
+
+# synthesis of the patched RTL, only to show that it gives release 1.5's netlist
+$(RESTORE_SYNTH): $(RESTORE)/rtl.sha256 $(call hashed,$(SDC_FILE) tools/synth.tcl) $(TECH7_LEF)
+	mkdir -p $(@D)
+	RTL_FILES="$(restore_rtl)" SYNTH_DIR=$(@D) $(SYNTH) 2>&1 | tee $(@D)/synth.log
+
+# Proof that the change leaves the netlist as it was: release 1.5's synthesis against the patched RTL,
+# and the patched RTL's synthesis against release 1.5's. The proof of release 1.5's routed netlist
+# against its synthesis (make stall-equiv) carries over.
+restore-equiv: $(STALL_SYNTH) $(RESTORE_SYNTH)
+	$(MAKE) --no-print-directory equiv NETLIST=$(STALL_SYNTH) EQUIV_STAGE=restore_release EQUIV_RTL="$(restore_rtl)" \
+	    EQUIV_SYNTH=$(STALL)/synth
+	$(MAKE) --no-print-directory equiv-netlists NETLIST=$(RESTORE_SYNTH) EQUIV_GOLDEN=$(STALL_SYNTH) \
+	    EQUIV_STAGE=restore_synth EQUIV_RTL="$(restore_rtl)"
+
+# Release 1.4's synthesis, whose stall waits for the folded slots, must not pass the first step.
+.PHONY: check-restore-equiv-bad
+check-restore-equiv-bad: $(INJECT_SYNTH) $(RESTORE_JSON)
+	mkdir -p $(BUILD)/check_bad
+	if $(MAKE) --no-print-directory equiv NETLIST=$(INJECT_SYNTH) EQUIV_STAGE=restore_bad EQUIV_RTL="$(restore_rtl)" \
+	    EQUIV_SYNTH=$(STALL)/synth > $(BUILD)/check_bad/restore_equiv_bad.log 2>&1; then \
+	    cat $(BUILD)/check_bad/restore_equiv_bad.log; echo "restore_equiv_bad: the bad case passed"; exit 1; fi
+	grep '^equiv:' $(BUILD)/check_bad/restore_equiv_bad.log
+	@echo "restore_equiv_bad: release 1.4's synthesis was not proved equal to release 1.6's RTL"
+
+# release 1.6: release 1.5's own layout checks with the reset check on the patched RTL, both proofs of
+# release 1.5's netlist and this one, then the sign-off command, whose setup and hold must be within 2%
+# of the period of release 1.5's recorded figures
+RESTORE_SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)_restore
+.PHONY: signoff-restore check-restore-signoff-timing
+signoff-restore: $(STALL)/$(TOP).gds $(RESTORE_JSON)
+	@status=0; \
+	$(MAKE) --no-print-directory stall-checks STALL_CHECK_RTL="$(restore_rtl)" || status=1; \
+	$(MAKE) --no-print-directory stall-equiv || { status=1; echo "signoff-restore: stall-equiv failed"; }; \
+	$(MAKE) --no-print-directory restore-equiv || { status=1; echo "signoff-restore: restore-equiv failed"; }; \
+	signoff run signoff/$(TOP)_restore.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --record \
+	    --out $(RESTORE_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory check-restore-signoff-timing || { status=1; echo "signoff-restore: check-restore-signoff-timing failed"; }; \
+	exit $$status
+
+check-restore-signoff-timing:
+	python3 scripts/compare_timing.py --record runs/signoff.csv --reference $(TOP)_stall \
+	    --figure setup_slack_ns --figure hold_slack_ns --report $(RESTORE_SIGNOFF_OUT)/report.json

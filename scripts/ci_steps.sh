@@ -173,6 +173,13 @@ step stall_equiv_bad --needs "inject stall" --threads 4 make check-stall-equiv-b
 step stall_frozen --needs stall --threads 2 \
     signoff run signoff/goatfish_rnm_stall.toml --only frozen -j 2 --out build/signoff/ci_stall_frozen
 
+# release 1.6: the pool-bound assertion mended in a copy of the sources, on release 1.5's layout
+step restore_src make restore-src THREADS=1
+step restore_function --needs restore_src --threads 2 \
+    signoff run signoff/goatfish_rnm_restore.toml --only design,bench,coverage,mutants -j 2 \
+    --out build/signoff/ci_restore_function
+step restore_equiv --needs "stall restore_src" --threads 4 make restore-equiv THREADS=4
+
 # hand-off views of the bank-stall fix's stage, compared with its own timing and layout, and the bad copy
 # Both comparisons build the block's timing reports in build/views/work.
 step views --needs stall --threads 4 make views THREADS=4
