@@ -5,6 +5,14 @@ Integration notes
 
 The figures of the layout come from ``make integration-figures``, which writes ``build/integration/figures.txt`` from the signed-off stage (``SIGNOFF_STAGE``, by default ``eco``) and from a sign-off folder with the static IR output (``SIGNOFF_OUT``, by default the folder that ``make signoff`` writes). The figures given here were made on stage ``eco`` of the release run ``signoff-fifth`` (commit 934bb88, release 1.1), with the power and IR output of that run's ``signoff run``. Every table that holds such a figure says so in its title. Figures without that mark are set by the constraints or the specification and do not change with the layout.
 
+Changes in release 1.6
+----------------------
+
+Release 1.6 is release 1.5's layout with one assertion of the RTL corrected. The free list's pool-bound assertion failed in simulation when a checkpoint restore was abandoned for an older checkpoint flush in its second cycle, which the Goatfish-RNM interface allows (section Flush and restore). Nothing that you integrate against changes:
+
+- The netlist, the GDS, the DEF, every mask and the views are release 1.5's. The synthesis of release 1.6's RTL equals release 1.5's netlist byte for byte, and release 1.5's synthesis is proved equal to release 1.6's RTL.
+- If you simulate the block's RTL in the core, take release 1.6's sources (``make restore-src`` writes them to ``build/restore/src``). With release 1.5's sources the pool-bound assertion fails on that flush sequence.
+
 Changes in release 1.5
 ----------------------
 

@@ -411,3 +411,21 @@ Each run that decided something has a record in this folder. Figures are at SS u
      - -
      - 0 (87,717 stock markers)
      - 16,629 + 7,960
+   * - ``eco-restore`` (pool-bound assertion)
+     - fa2b6e4
+     - RTL and bench patches only: the bench's ``flush_abandon`` fails on release 1.5's RTL and passes on release 1.6's; synthesis equal to release 1.5's netlist byte for byte, both proofs pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``signoff-restore`` (release 1.6)
+     - fa2b6e4
+     - sign-off of release 1.5's layout with release 1.6's sources from a clean clone: SIGNOFF PASS, 29 checks
+     - +28.5
+     - 0
+     - +11.6 (FF)
+     - -
+     - 0 (87,717 stock markers)
+     - 16,629 + 7,960

@@ -44,6 +44,21 @@ goatfish_rnm_inject,setup_slack_ns,0.034685
 goatfish_rnm_inject,synth_cells,91820
 goatfish_rnm_inject,timed_endpoints,66036
 goatfish_rnm_inject,wire_length_um,1.33656e+06
+goatfish_rnm_restore,bench_cycles,4033
+goatfish_rnm_restore,bench_throughput_pct,100
+goatfish_rnm_restore,cell_area_um2,16628.9
+goatfish_rnm_restore,core_area_um2,48540.9
+goatfish_rnm_restore,die_area_um2,49497.4
+goatfish_rnm_restore,excepted_endpoints,340
+goatfish_rnm_restore,exceptions,18
+goatfish_rnm_restore,hold_slack_ns,0.011571
+goatfish_rnm_restore,max_delays_ns,0.87
+goatfish_rnm_restore,period_ns,0.87
+goatfish_rnm_restore,power_mw,241.286
+goatfish_rnm_restore,setup_slack_ns,0.028497
+goatfish_rnm_restore,synth_cells,91769
+goatfish_rnm_restore,timed_endpoints,66036
+goatfish_rnm_restore,wire_length_um,1.33767e+06
 goatfish_rnm_spares,bench_cycles,4033
 goatfish_rnm_spares,bench_throughput_pct,100
 goatfish_rnm_spares,cell_area_um2,16622.6
