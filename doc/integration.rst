@@ -3,7 +3,7 @@ Integration notes
 
 ``goatfish_rnm`` is a flat hardened block in the shape of an L, on ASAP7 cut to seven metal layers, and you place it in the core with decode's micro-op queue in its notch. These notes give what you need to place, connect, time, power and test it. The ports and their rules are in the Goatfish-RNM interface, and the floorplan and budgets in the Goatfish-RNM specification.
 
-The figures of the layout come from ``make integration-figures``, which writes ``build/integration/figures.txt`` from the signed-off stage (``SIGNOFF_STAGE``, by default ``eco``) and from a sign-off folder with the static IR output (``SIGNOFF_OUT``, by default the folder that ``make signoff`` writes). The figures given here were made on stage ``eco`` of the release run ``signoff-fifth`` (commit 934bb88, release 1.1), with the power and IR output of that run's ``signoff run``. Every table that holds such a figure says so in its title. Figures without that mark are set by the constraints or the specification and do not change with the layout.
+The figures of the layout come from ``make integration-figures``, which writes ``build/integration/figures.txt`` from the signed-off stage (``SIGNOFF_STAGE``, by default ``eco``) and from a sign-off folder with the static IR output (``SIGNOFF_OUT``, by default the folder that ``make signoff-base`` writes). The figures given here were made on stage ``eco`` of the release run ``signoff-fifth`` (commit 934bb88, release 1.1), with the power and IR output of that run's ``signoff run``. Every table that holds such a figure says so in its title. Figures without that mark are set by the constraints or the specification and do not change with the layout.
 
 Changes in release 1.6
 ----------------------

@@ -71,3 +71,14 @@ passed, to +1,785 s for eight free threads. ``scripts/ci_seconds.txt`` was writt
 before it passed, and all 65 steps passed in 33 minutes 33 s (2,013 s, 26,367 thread-seconds, 31.4
 minutes on 14 threads), so the work of the steps still bounds the time above the aim of 30 minutes.
 
+
+Release 1.6
+-----------
+
+Release 1.6 adds three steps (``restore_src``, ``restore_function`` and ``restore_equiv``). In the
+clean-clone run of 59f7e59 they had no step time and were ranked as steps of 0 s. All 68 steps
+passed in 29 minutes 9 s (1,749 s), with 21,237 thread-seconds of work (25.3 minutes on 14 threads),
+a fifth less than the 65 steps of the run of 3502ba3 (routing 476 s against 616 s, the function
+sign-off of the base sources 573 s against 775 s). ``restore_equiv`` waited from +1,298 s, when the
+stall stage had passed, to +1,711 s for four free threads and ended the run.
+``scripts/ci_seconds.txt`` was written again from that run.
