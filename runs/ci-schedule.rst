@@ -82,3 +82,6 @@ a fifth less than the 65 steps of the run of 3502ba3 (routing 476 s against 616 
 sign-off of the base sources 573 s against 775 s). ``restore_equiv`` waited from +1,298 s, when the
 stall stage had passed, to +1,711 s for four free threads and ended the run.
 ``scripts/ci_seconds.txt`` was written again from that run.
+With that table the clean-clone run of 9bfcd9c passed all 68 steps in 29 minutes 8 s (1,748 s,
+20,957 thread-seconds). Ranked by its 38 s, ``restore_equiv`` still started near the end (+1,701 s),
+among the short proofs and view checks that ended the run between +1,726 s and +1,748 s.
