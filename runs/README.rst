@@ -367,7 +367,7 @@ Each run that decided something has a record in this folder. Figures are at SS u
      - -
      - -
    * - ``ci-schedule`` (CI ranked by step times)
-     - a3d83c4, 1a6b348, 58fd832; release 1.5: c77610d, 3502ba3 (65 of 65 steps in 38 min 53 s and 33 min 33 s)
+     - a3d83c4, 1a6b348, 58fd832; release 1.5: c77610d, 3502ba3 (65 of 65 steps in 38 min 53 s and 33 min 33 s); release 1.6: 59f7e59, 9bfcd9c (68 of 68 steps in 29 min 9 s and 29 min 8 s)
      - CI only: 56 of 56 steps in 30 min 19 s, 38 min 26 s and 44 min 28 s (work 29.1, 37.2 and 42.9 minutes on 14 threads); old ranking 80 to 155 s longer in replay
      - -
      - -
